@@ -1,0 +1,229 @@
+=============
+Design review
+=============
+
+The plan was read against the requirements before any design work, by
+working concrete cases through it: ordinary traffic, limits, errors and
+mode changes, and the budgets. A second reading of the same plan added rows
+DR-20 to DR-25. Each row gives the failing case, its severity, what the
+design does about it, and the test or run that covers it. Bench runs are
+named by their plusargs (``+test=...``). IDs are stable; later reviews add
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - Build-out and deskew drain away after release: with every stored
+       word eligible, round-robin serves a lane far above its rate, the
+       early lane empties in about 1.4 us and later hyperframes leave with
+       the original skew and almost no dwell. The output also bursts.
+     - high
+     - Release pacing: each lane latches its held words and write phase at
+       release, and a payload word is due only when the delayed write count
+       recurs, so each lane leaves at its own input rate.
+     - ``+test=groups``: dwell and alignment on the second and later
+       hyperframes with build-out above zero; rate per lane against 239/238
+       of its input.
+   * - DR-02
+     - Latency undercounted: a 128-bit word spans up to three blocks, and
+       assembly takes up to 6 rx cycles (26 core cycles), giving 55 to 62
+       cycles with the first pipeline.
+     - high
+     - One rx stage after the input register, gearbox restart at each
+       hyperframe start, write-through to the prefetch FIFO, no extra
+       register on the lane path. Budget about 48 cycles.
+     - ``+test=workload``, FIGURE lane_latency_cycles, limit 56.
+   * - DR-03
+     - Reset of one side of an elastic buffer: the write pointer jumps
+       three Gray bits and the reader sees stale words, some twice; a long
+       core reset lets the writer run on.
+     - high
+     - One reset per buffer: ``rx_rst_n_N & core_rst_n`` clears both halves,
+       each through its own synchronizer; rx_clk runs during reset and four
+       cycles after.
+     - ``+test=resets``: each reset alone in traffic at varied pointer
+       phases, no word twice or out of order, no replayed mark; assertion
+       of one Gray bit per step; formal check of the buffer.
+   * - DR-04
+     - Configuration crossing against separate resets and zero-wait writes:
+       stale capture after a core reset, lanes running that the registers
+       show disabled after a bus reset, a swallowed first write, a mixed
+       image.
+     - high
+     - One configuration image, copied at the start of each four-phase
+       transfer and sent again after every write and after either reset;
+       each side's handshake is reset by both domains' resets.
+     - ``+test=config``: back-to-back and burst writes in traffic, each
+       reset alone mid-transfer, a write in the first cycle after each
+       reset; the applied configuration is always one whole image.
+   * - DR-05
+     - First AHB access after ``hresetn``: completed with OKAY while the
+       slave is still held in reset, so the write is lost or a read returns
+       reset values.
+     - high
+     - ``hreadyout`` low while the registers are in reset (see DR-22 for
+       the address phase); ERROR for unmapped addresses and sizes.
+     - ``+test=ahb``: write and read back in the first cycle after
+       ``hresetn`` and after each other reset.
+   * - DR-06
+     - Status set and clear race: a snapshot taken before the clear re-sets
+       the flag, or a late clear wipes a new event.
+     - high
+     - Sticky flags live in the core; the clear travels as a mask and a set
+       in the same cycle wins; a lane's stamps are copied together.
+     - ``+test=status``: an event within 100 ns of its clear, none lost or
+       doubled.
+   * - DR-07
+     - Elastic-buffer depths of 6, 10 and 12 with Gray pointers modulo 2D
+       change three bits at the wrap, and odd depths have no cyclic code.
+     - medium
+     - Gray pointers count modulo 16 at every depth; separate address
+       counters modulo the depth.
+     - Gray-step assertion in every run; formal check of the buffer at the
+       chosen depth.
+   * - DR-08
+     - Delay-monitor entry ignores the comma offset: commas at bit 1 and bit
+       39 are stamped on one cycle though 38 UI (4.1 core cycles) apart.
+     - medium
+     - Entry is the first bit of K28.5 at the pins; the offset travels with
+       the mark and is compensated in sixteenths of a cycle.
+     - ``+test=workload``, FIGURE monitor_error_cycles, limit 1.
+   * - DR-09
+     - A group that never completes: a late partner, a dead lane or too much
+       skew overflows the early lane's store; a lane reset in a running
+       group has no rule to rejoin.
+     - medium
+     - Before release each lane follows its newest start and gives it up
+       past 250 words; only enabled lanes count; release only when skew
+       plus build-out fits; rejoin at the group's next start.
+     - ``+test=group_faults`` and ``+test=rejoin``.
+   * - DR-10
+     - Scan through gated registers: inferred gates with their test enable
+       tied low, and shift hold never repaired behind a gate.
+     - medium
+     - Every gate's test enable is ``scan_en``; the flow's constraints leave
+       ``scan_en`` and ``test_mode`` free; 32 chains of one domain each.
+     - Own scan-shift simulation through every chain; sign-off shift mode
+       hold at the fast corner.
+   * - DR-11
+     - Port registers against the 47 ps window: far pass-through flops
+       arrive late enough to break it while skew meets 80 ps; the die
+       centre is an SRAM abutment.
+     - medium
+     - Root just north of the SRAM row at mid-width, balanced taps for the
+       two pass-through margins; own skew script reports port registers
+       against the mean.
+     - Clock-tree run record; sign-off clocks check.
+   * - DR-12
+     - SRAM power: the model charges its clock energy on every cycle, so a
+       grid sized for 1.5 mW carries a third of the current.
+     - medium
+     - SRAM clock gated on access; grid sized for about 2.3 mW per SRAM.
+     - Sign-off power and IR drop.
+   * - DR-13
+     - ODU PM STAT sent as 000, a reserved code.
+     - medium
+     - STAT is 001 (normal path signal).
+     - ``+test=workload`` checks the overhead of every row.
+   * - DR-14
+     - Structure check on the AHB slave: unread inputs and constant
+       outputs.
+     - medium
+     - ERROR responses use address and size; ``hburst``, ``hprot`` and
+       ``hmastlock`` are unread for the reasons in the interface document.
+     - Sign-off structure on the first netlist.
+   * - DR-15
+     - After scan, pointers and handshakes hold shifted values.
+     - low
+     - Every domain is reset after any use of scan.
+     - Scan-shift simulation followed by reset and traffic.
+   * - DR-16
+     - The kit's SRAM model ORs writes into the old word, so the project's
+       own runs would corrupt data from the first wrap of the store.
+     - low
+     - Own overwriting model of the macro for simulation.
+     - Every bench run past 2.02 us of traffic.
+   * - DR-17
+     - A lane clock that stops without a reset leaves the lane in sync and
+       its group waiting.
+     - low
+     - Core-side watchdog on write-pointer activity raises LOS.
+     - ``+test=errors``: one rx clock stopped in traffic.
+   * - DR-18
+     - core_clk insertion delay: trial trees reached 490 to 516 ps with RVT
+       clock cells and about 388 ps with LVT, against 350 ps.
+     - high
+     - SLVT clock mux, gates and buffers; designed trunk on M6 and M7 from
+       a root north of the SRAM row.
+     - Clock-tree run record with insertion and skew per clock at SS and FF.
+   * - DR-19
+     - Lane band too small: a lane tile's logic fills a 20 um band to 80%
+       at depth 8 and 98% at depth 12.
+     - medium
+     - Lane band about 28 um, north band about 46 um.
+     - Placement density map and layout picture of the first placement.
+   * - DR-20
+     - Asynchronous reset assertion reaches running logic: ``rx_rst_n_0``
+       falling just before a core edge clears some of lane 0's core
+       registers and not others, and the shared scheduler can grant two
+       lanes or none, corrupting lane 1.
+     - high
+     - ``reset_sync`` ends in two plain flops after the two that release the
+       reset, so the logic sees assertion and release on the clock; short
+       pulses are still caught.
+     - ``+test=resets``; the structure of ``reset_sync`` is checked by the
+       sign-off crossings check.
+   * - DR-21
+     - Fill-based pacing keeps a group misaligned: with lane 1 eight cycles
+       behind lane 0, both hold one word at release and their starts leave
+       eight cycles apart for good.
+     - high
+     - Release when every lane holds 128 bits with the first word due at
+       once; each lane latches its held words and the cycles since its last
+       write, and later words are due when both recur.
+     - ``+test=groups``: group of two with eight cycles of skew.
+   * - DR-22
+     - Holding ``hreadyout`` low does not refuse an address phase: a write
+       issued in the first cycle after ``hresetn`` rises, while another
+       slave drives ``hready`` high, is never captured and later completes
+       with OKAY.
+     - high
+     - The address phase is captured on the raw ``hresetn`` (released on an
+       hclk edge, as AMBA requires) and its data phase is held until the
+       registers leave reset, then performed.
+     - ``+test=ahb`` with ``hready`` driven by another slave.
+   * - DR-23
+     - A lane that returns with 200 ns more delay can never rejoin its
+       running group in alignment.
+     - medium
+     - A returning lane that has held a start but has none in range when
+       the group's start is due raises REALIGN; the group stops and is
+       released afresh.
+     - ``+test=rejoin``.
+   * - DR-24
+     - A one-cycle core reset just after an rx edge ends in the core before
+       the rx half clears its pointer; at a depth of 6 the address counters
+       end up offset for good and every word is two rx cycles late.
+     - high
+     - The core half waits, after its own reset, until it has seen the rx
+       half in reset and out of it, through a synchronizer its own reset
+       clears.
+     - ``+test=resets`` with a one-cycle core reset pulse; formal check of
+       the buffer.
+   * - DR-25
+     - The latency budget missed the pacing wait (a lone lane released with
+       64 bits waits for 192) and overhead words of lanes whose rows end
+       together, giving 56 to 65 cycles.
+     - high
+     - A lone lane's payload word is due once its own 128 bits are stored;
+       overhead words yield to other lanes' payload words but precede their
+       own lane's next payload word.
+     - ``+test=workload`` with coincident row ends, FIGURE
+       lane_latency_cycles.

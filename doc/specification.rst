@@ -1,0 +1,422 @@
+=========================
+Hilo-FHM specification
+=========================
+
+Hilo-FHM takes eight CPRI option 7 lanes from two 4T4R radios and maps each
+into its own ODUflex stream by bit-synchronous mapping. The eight streams
+leave on one 128-bit output toward the ODU multiplexer, one 128-bit word per
+core cycle at most, tagged with the lane number. The block also carries a
+264-bit bus from the Ethernet client mapper to the line framer through two
+register stages, and has an AHB-Lite slave for configuration and status.
+
+It is one flat ASAP7 block, ``hilo_fhm``, of about 50,000 cells and eight
+``fakeram_256x64`` SRAMs, one per lane. What is seen at the ports and
+registers is specified in the interface document; this one explains how the
+block works, why it is sized as it is, and how it is laid out.
+
+Data path
+=========
+
+The figures below use the nominal rates. The lane clocks run at 245.76 MHz
+within 100 ppm, and the core clock at 1.0625 GHz (941 ps in the constraints).
+
+.. list-table:: Rates per lane
+   :header-rows: 1
+
+   * - point
+     - rate
+     - per core cycle
+   * - raw 40-bit words (rx_clk)
+     - 245.76 M/s, 9830.4 Mbit/s
+     - 0.2313
+   * - decoded 32-bit words
+     - 245.76 M/s, 7864.32 Mbit/s
+     - 0.2313
+   * - 66-bit blocks (two decoded words)
+     - 122.88 M/s, 8110.08 Mbit/s
+     - 0.1157
+   * - 64-bit store words
+     - 126.72 M/s
+     - 0.1193 (one in 8.385 cycles)
+   * - 128-bit payload words
+     - 63.36 M/s
+     - 0.0596
+   * - 128-bit ODUflex words (239/238 of payload)
+     - 63.63 M/s
+     - 0.0599
+
+Eight lanes fill 8 x 0.0599 = 0.479 of the output cycles, 479 in every 1000.
+
+Lane receiver
+-------------
+
+Each lane's SerDes delivers 40 bits per rx_clk cycle. Bit 0 of ``rx_data_N``
+is the earliest bit on the line, and a 10-bit character is sent ``a`` first,
+so once aligned, character 0 occupies bits 9 to 0 with ``a`` in bit 0.
+
+``lane_rx`` registers the word at the pins. In the next rx cycle it forms a
+79-bit window from the previous word (bits 0 to 39) and the current one
+(bits 40 to 78), and looks for K28.5 (either disparity) starting at any of
+the 40 bit offsets of the previous word. The aligned word is the 40 bits of
+the window from the locked offset. Its four characters are decoded by the
+8b/10b code of IEEE 802.3 clause 36, with running disparity checked across
+characters and words. A character that is not in the code, or has the wrong
+disparity, marks the word as errored.
+
+The hyperframe sync state machine has three states:
+
+- ``HUNT``: every word is searched at every offset. A K28.5 locks the offset
+  and makes that aligned word word 0 of a candidate hyperframe (``CHECK``).
+- ``CHECK``: word 16384 after the candidate must again hold K28.5 in
+  character 0 at the locked offset. If it does, the lane is in sync and this
+  word is the first marked hyperframe start. If a K28.5 appears anywhere
+  else first, it becomes the new candidate. If word 16384 holds none, the
+  lane returns to ``HUNT``.
+- ``SYNC``: every 16384 words the aligned word must hold K28.5 in character
+  0; that word is marked as a hyperframe start. A missing one returns the
+  lane to ``HUNT`` and raises loss of sync.
+
+A CPRI option 7 hyperframe is 256 basic frames of 64 decoded 32-bit words,
+16384 words or 66.67 us, and holds exactly one K28.5. Every other character
+is a data character, and any other K character counts as an error in the
+core.
+
+Each rx cycle ``lane_rx`` writes one entry into the elastic buffer: the
+decoded word (32 bits), four K flags, the hyperframe mark, the comma's bit
+offset (6 bits, 0 to 39), the error flag and the sync flag, 45 bits in all.
+Entries written outside ``SYNC`` carry sync 0 and are dropped by the core.
+
+Elastic buffer
+--------------
+
+``elastic_buffer`` holds ``EB_DEPTH`` entries in flops. The write side runs
+on rx_clk and writes every cycle. Write and read pointers are 4-bit Gray
+counters that count modulo 16 at every depth, so that exactly one bit
+changes per step even at depths of 6, 10 or 12, and each crosses through a
+``sync_2ff``. Separate address counters run modulo ``EB_DEPTH``. The fill is
+the difference of the two pointers and is at most 12.
+
+The core side reads whenever the buffer is not empty, into a read register.
+Because the core clock is 4.3 times faster than the lane clock, each word is
+read about 2.5 core cycles after it was written and the fill stays at 0 or 1.
+The depth is there for the reset and start-up transients and to make the
+fill visible. The core side raises elastic-buffer overflow if the fill it
+sees ever exceeds ``EB_DEPTH``.
+
+One reset clears both halves: lane N's rx-side and core-side reset
+synchronizers both take ``rx_rst_n_N & core_rst_n``. A reset of either
+domain therefore clears the whole buffer, each half through its own domain's
+synchronizer. The two halves leave reset at different times, and a short
+core reset can end in the core before the rx half has even cleared its write
+pointer. The core half would then read the old pointer, and its address
+counter would end up offset from the writer's for good. So the rx half
+reports its own reset state through a ``sync_2ff`` that the core half's reset
+clears, and after its own reset the core half waits until it has seen the rx
+half in reset and then out of it before it reads anything.
+
+The core side also watches the write pointer. If it has not moved for 64
+core cycles the lane reports loss of signal, which covers a lane clock that
+stops without a reset. The lane is then treated as out of sync until the
+pointer moves again.
+
+Transcoder and gearbox
+----------------------
+
+``transcoder`` pairs two decoded words into a 66-bit block. The marked word
+always starts a pair. Bits are numbered in transmission order: bits 1 and 0
+are the sync header, bits 65 to 2 the payload, payload bit 0 in block bit 2.
+
+.. list-table:: Block types
+   :header-rows: 1
+
+   * - block
+     - sync header (bit 1, bit 0)
+     - payload bits 63 to 0, before scrambling
+   * - data: two words, no K flag, no error
+     - 1, 0 (value 01: bit 0 = 1)
+     - second word, first word
+   * - hyperframe start: first word marked, K28.5 in character 0 only
+     - 0, 1 (value 10: bit 1 = 1)
+     - second word, first word bits 31 to 8, then 0x78
+   * - error: anything else
+     - 0, 1
+     - 56 zero bits, then 0x1E
+
+Written as a two-bit value {bit 1, bit 0}, data blocks carry 2'b01 and the
+two control blocks 2'b10. The 64 payload bits are scrambled with the
+self-synchronizing scrambler x^58 + x^39 + 1 of IEEE 802.3 clause 49, bit 0
+first; the header is not scrambled. The scrambler state is set to all ones
+by the lane's core reset and then runs on.
+
+``gearbox`` packs the blocks into 64-bit store words, bit 0 first. A
+hyperframe is 8192 blocks or exactly 8448 store words, so a word boundary
+that coincides with one hyperframe start coincides with every later one. The
+gearbox starts a new word at each hyperframe-start block. At the first start
+after sync any partial word is dropped, and in steady state nothing is lost.
+The word that begins with a start block carries a start flag into the store.
+
+Lane store
+----------
+
+``lane_store`` keeps the lane's stream in its SRAM (``lane_sram``: the macro
+behind a clock gate that runs only on an access) as a ring of 256 words, and
+keeps a prefetch FIFO of four words in flops in front of the mapper. Writes
+take priority over reads; with one write in 8.4 cycles the reads have the
+rest. A word goes straight from the gearbox into the prefetch FIFO, as well
+as into the SRAM, when no older word is waiting in the SRAM and the FIFO has
+room, which saves the SRAM's read cycle on the latency path.
+
+The store counts the words written, the words sent and the words held (the
+difference). It raises store overflow if a write would overwrite a held
+word, and store underflow if the mapper sends a payload word that the store
+does not have. Neither happens in normal operation.
+
+Before its group is released, the store's read pointer follows the newest
+hyperframe start: each new start block restarts it and empties the prefetch
+FIFO. A lane whose held words pass 250 without a release gives up its start
+and waits for the next one.
+
+Group aligner
+-------------
+
+Each radio (lanes 0 to 3, lanes 4 to 7) is split into groups by its field of
+``GROUP_MODE``: groups of one, two (0-1 and 2-3) or four. The lanes of one
+group leave their hyperframe starts on the same core cycle, apart from
+arbitration. Only enabled lanes take part.
+
+``group_aligner`` runs one state machine per group:
+
+1. Armed. Each enabled lane follows its newest start. When every enabled
+   lane of the group holds a start and at least two words (128 bits), the
+   build-out of the group's lowest-numbered lane is latched and counted
+   down.
+2. Counting. Starts are frozen. If any lane of the group comes to hold more
+   than 250 words, the skew plus build-out does not fit the store: the group
+   raises fit error for that lane and returns to armed, and its lanes take
+   the next start.
+3. Running. At the end of the count the group is released on one core
+   cycle. Each lane latches its held words F and the cycles P since its last
+   store write, and its first payload word is due at once.
+
+After release a lane's payload words are paced so that each leaves a fixed
+time after its data arrived. Every store write is delayed by P cycles, and
+a payload word is due whenever the delayed count of held words is at least
+F. The dwell of each lane is then constant, and the lanes of a group leave
+together, within one cycle of write jitter, for as long as they run. The
+output rate of a lane follows its input rate exactly, and the store neither
+fills nor drains.
+
+A lane that leaves a running group (disable, reset, loss of sync or of
+signal) stops sending and the others go on. When it comes back it is armed
+again and rejoins at the group's next hyperframe start: at the cycle when
+the group's start payload word is due, a rejoining lane that holds a start
+with at most 250 words is released with the rest in that same cycle. A lane
+that has held a start since it came back but has none, or too many words,
+at that moment is later or earlier than the store can absorb. The group then
+raises realign for that lane, stops, and is released afresh from armed.
+
+A change of ``GROUP_MODE`` for a radio returns all its groups to armed.
+Enabling a lane in a running group makes it a rejoining lane.
+
+ODUflex mapper and scheduler
+----------------------------
+
+``oduflex_mapper`` builds each lane's ODUflex frame of four rows of 239
+128-bit words: one overhead word, then 238 payload words. A payload word is
+two store words, the earlier in bits 63 to 0. Because 8448 is even, the
+hyperframe start block is always in bits 65 to 0 of a payload word. At
+release the frame starts at row 1 with MFAS 0.
+
+.. list-table:: Overhead words (byte 0 is odu_data[7:0]; all other bytes zero)
+   :header-rows: 1
+
+   * - row
+     - bytes
+   * - 1
+     - bytes 0 to 5: FAS F6 F6 F6 28 28 28; byte 6: MFAS
+   * - 2
+     - none
+   * - 3
+     - byte 9: PM TTI (0); byte 10: PM BIP-8; byte 11: 0x01 (BEI 0, BDI 0, STAT 001)
+   * - 4
+     - byte 14: PSI, which is PT 0x03 (bit-synchronous CBR) when MFAS is 0 and 0 otherwise
+
+The PM BIP-8 is the even parity of each bit position over all bytes of the
+952 payload words of frame i, sent in frame i+2; the first two frames after
+a release send 0. MFAS counts frames modulo 256.
+
+``odu_scheduler`` grants one word per cycle. A lane's overhead word becomes
+ready after the last payload word of the previous row (at release, row 1's
+overhead word is ready at once). Payload words come first: the scheduler
+serves the lanes with a payload word due in round-robin order, starting after
+the lane last served, and an overhead word goes only in a cycle in which no
+payload word is waiting. A lane's overhead word always precedes its own next
+payload word, so a lane whose payload word is due while its overhead word
+still waits competes with its overhead word in the payload round. With the
+output about half full, an overhead word waits only a few cycles, and a
+payload word waits behind at most the seven other lanes and its own overhead
+word. The granted word passes an AND-OR multiplexer into the output
+register. There is no backpressure.
+
+Delay monitor
+-------------
+
+``delay_monitor`` stamps, per lane, each hyperframe's entry and exit on a
+free-running core-cycle counter, in sixteenths of a core cycle:
+
+- Entry is the time at which the first bit of K28.5 reached the pins. The
+  core sees the marked word when it reads it from the elastic buffer, and
+  subtracts a compensation: the rx pipeline from the sampling edge to the
+  buffer write (two rx cycles, 8.647 core cycles), the synchronizer's mean
+  delay and the read register (2.5 cycles), and (39 - offset) unit
+  intervals, since the comma's first bit came that many bits before the end
+  of its word. One unit interval is 1.7293 sixteenths of a core cycle.
+- Exit is the core clock edge at which ``odu_data`` first carries the start
+  block's first bit, that is the edge that loads the output register.
+- Dwell is exit minus entry, updated with both stamps on the same cycle.
+
+The stamps are 24 bits, 20 bits of whole cycles and 4 of sixteenths; they
+wrap every 2^20 cycles (0.99 ms). The remaining error is the synchronizer's
+phase, within half a cycle, and rounding.
+
+Pass-through bus
+----------------
+
+``pass_through`` carries ``pt_in`` to ``pt_out`` through two register
+stages on core_clk, a fixed latency of two cycles, with no reset and no
+enable. Stage 1 is placed at the west edge and stage 2 at the east edge, so
+the stage-to-stage path crosses the block in a full cycle.
+
+Registers and configuration
+---------------------------
+
+``ahb_regs`` is an AHB-Lite slave on hclk with zero wait states. The
+configuration (lane enables, group modes, build-outs and pending status
+clears) is sent whole as one image to capture registers in the core by a
+four-phase handshake. The image is copied into a holding register at the
+start of each transfer, so a write during a transfer cannot mix old and new
+bits, and it is sent again after every write and after a reset of either
+domain. Status flags are sticky in the core. A clear travels with the image
+as a mask, and a flag set in the same core cycle as its clear stays set. The
+core's status, lane state and delay-monitor stamps come back the same way as
+one image, which the core copies on one cycle, so the three stamps of a lane
+always belong together.
+
+Resets
+======
+
+Each domain releases its resets through ``reset_sync``: two flops with an
+asynchronous clear release the reset on the clock, and two plain flops after
+them delay the assertion onto the clock too, so the logic behind sees both
+edges synchronously. A reset pulse shorter than a cycle is still caught. All
+other registers take the synchronized reset synchronously, so every other
+flop can be a mux-D scan flop.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core_rst_n
+     - the core path and output (odu_valid low), every elastic buffer, the
+       sticky status and the capture registers (every lane disabled); the
+       configuration image is resent when it ends
+   * - rx_rst_n_N
+     - lane N's receiver and elastic buffer and its core path; lane N
+       rejoins its group at a later hyperframe; other lanes are untouched
+   * - hresetn
+     - the registers return to their defaults and that image, which
+       disables every lane, is sent to the core
+
+Each rx_clk must run during its reset and for four cycles after. The
+handshake halves of each side are reset by ``core_rst_n & hresetn`` through
+their own synchronizers, so a reset of either side clears both. After any
+use of scan, every domain is reset before functional traffic.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - mode
+     - tree
+   * - core_clk
+     - 941 ps
+     - 30 / 8 ps
+     - func
+     - one balanced tree from a root just north of the SRAM row at mid-width
+   * - rx_clk_0 to rx_clk_7
+     - 4068 ps (245.76 MHz + 100 ppm)
+     - 120 / 8 ps
+     - func
+     - a local tree over the lane's tile
+   * - hclk
+     - 4000 ps
+     - 120 / 8 ps
+     - func
+     - a local tree over the register block
+   * - scan_clk
+     - 10 ns
+     - 120 / 8 ps
+     - shift
+     - through the ten clock muxes
+
+All functional clocks are asynchronous to each other. Every crossing is a
+Gray pointer, a handshake or a reset, each through ``sync_2ff`` or
+``reset_sync``, and is bounded to 700 ps. The targets for core_clk and for
+each rx_clk are 350 ps of insertion delay and 80 ps of skew, and every
+register on a port path must be clocked within 47 ps (5% of the period) of
+the mean core_clk arrival.
+
+Latency
+=======
+
+The latency of a bit is the time from the rx_clk edge that samples it at the
+pins to the core_clk edge at which ``odu_data`` first carries it, for a lane
+alone in its group at zero build-out. The limit is 56 core cycles.
+
+.. list-table:: Latency budget, worst bit
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - assembly: the last raw word of a payload word comes up to 6 rx cycles after its first bit
+     - 26
+   * - alignment and decode, written to the elastic buffer one rx cycle later
+     - 4.3
+   * - synchronizer and read register
+     - 3 + 1
+   * - transcoder, gearbox, write-through to the prefetch FIFO
+     - 3
+   * - mapper and pacing
+     - 1
+   * - arbitration, waiting behind seven lanes' payload words and its own overhead word
+     - 1 + 7 + 1
+   * - output register
+     - 1
+   * - total
+     - about 48
+
+A payload word's 128 bits can span three blocks, and a block is formed only
+from both its decoded words, so the assembly term dominates. A lone lane is
+released when it holds its first 128 bits and pacing then lets each payload
+word go as soon as its own 128 bits are stored, so pacing adds nothing at
+zero build-out. Because overhead words yield to payload words, lanes whose
+rows end on the same cycle do not add their overhead words to each other's
+wait. Nothing may be added on this path.
+
+Sizes
+=====
+
+The store holds 256 words of 64 bits, 2.02 us of one lane's stream. A group
+is released only while every lane holds at most 250 words, so skew plus
+build-out up to (250 - 2) x 8.385 = 2079 core cycles (1.96 us) fits. The
+prefetch FIFO and pacing hold at most a few more.
+
+``EB_DEPTH`` sets the size of the block most, about 170 cells per entry and
+lane. It is planned at 8 and may go from 6 to 12 to bring the block nearest
+50,000 cells after the first synthesis.
