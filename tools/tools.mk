@@ -1,0 +1,15 @@
+# Tool commands, included by the top Makefile
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# Place and route; the stage scripts use OpenROAD commands only
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation
+SIM = poppy sim
+
+# Equivalence of a layout netlist with the RTL
+EQUIV = THREADS=$(THREADS) tools/equiv.sh
