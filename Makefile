@@ -1,0 +1,90 @@
+# hilo_fhm: RTL to layout and sign-off
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+LAYOUT := $(BUILD)/layout
+
+include tools/tools.mk
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(value if isinstance(value, str) else " ".join(value or []))')
+RTL_FILES = $(call design_field,["files"])
+BENCH_FILES = $(call design_field,["bench"]["files"])
+BENCH_TOP = $(call design_field,["bench"]["top"])
+
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+LAYOUT_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES))),$(wildcard flow/*))
+LAYOUT_STAGES = floorplan pdn place cts route finish
+
+.PHONY: all synth floorplan pdn place cts route finish sim equiv signoff-ci signoff FORCE
+.DELETE_ON_ERROR:
+
+all: finish
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage redoes itself on new
+# content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/floorplan: flow/floorplan.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(BUILD)/synth/hilo_fhm.v FORCE
+	$(content_stamp)
+
+$(STAMPS)/pdn: flow/pdn.tcl $(LAYOUT_SHARED) $(LAYOUT)/floorplan.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/place: flow/place.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/pdn.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/cts: flow/cts.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/place.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/route: flow/route.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/cts.odb FORCE
+	$(content_stamp)
+
+$(STAMPS)/finish: flow/finish.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/route.odb FORCE
+	$(content_stamp)
+
+FORCE:
+
+# Synthesis
+synth: $(BUILD)/synth/hilo_fhm.v
+
+$(BUILD)/synth/hilo_fhm.v: $(STAMPS)/synth
+	@mkdir -p $(dir $@)
+	$(SYNTH) $(BUILD)/synth constraints/hilo_fhm_func.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+
+# Layout stages
+# Each stage script reads the previous database from LAYOUT_DIR and saves its own there.
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT) SYNTH_NETLIST=$(BUILD)/synth/hilo_fhm.v FLOW_SDC=constraints/hilo_fhm_flow.sdc THREADS=$(THREADS)
+
+floorplan: $(LAYOUT)/floorplan.odb
+pdn: $(LAYOUT)/pdn.odb
+place: $(LAYOUT)/place.odb
+cts: $(LAYOUT)/cts.odb
+route: $(LAYOUT)/route.odb
+finish: $(LAYOUT)/finish.odb
+
+$(LAYOUT)/%.odb: $(STAMPS)/%
+	@mkdir -p $(LAYOUT)
+	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT)/$*.log flow/$*.tcl
+
+# Simulation
+sim:
+	$(SIM) --top $(BENCH_TOP) $(BENCH_FILES) $(RTL_FILES)
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(LAYOUT)/place.odb
+	$(EQUIV) $(LAYOUT)/place.v $(BUILD)/equiv $(BUILD)/synth/stages $(RTL_FILES)
+
+# Sign-off
+signoff-ci:
+	.ci/run
+
+signoff: finish
+	signoff run signoff/hilo_fhm.toml -j $(THREADS)
