@@ -1,0 +1,373 @@
+# Placed design against the floorplan and scan targets
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set check_def [setting_from_environment CHECK_DEF $placed_def]
+set check_chains [setting_from_environment CHECK_CHAINS $scan_chain_file]
+
+set failures 0
+proc fail {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+proc pass {text} {
+    puts "ok   $text"
+}
+
+foreach file [list $check_def $check_chains] {
+    if {![file readable $file]} {
+        puts "FAIL cannot read $file"
+        exit 1
+    }
+}
+
+read_views
+read_def $check_def
+read_constraints
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set die [$block getDieArea]
+
+# Utilization
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
+if {$utilization < 48.0 || $utilization > 60.0} {
+    fail [format "utilization %.1f%%, planned 52%% at the floorplan" $utilization]
+} else {
+    pass [format "utilization %.1f%%" $utilization]
+}
+set aspect [expr {$core_height / $core_width}]
+if {abs($aspect - 0.5) > 0.02} {
+    fail [format "core %.1f x %.1f um is not 2:1" $core_width $core_height]
+} else {
+    pass [format "core %.1f x %.1f um" $core_width $core_height]
+}
+
+# SRAMs by lane
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        if {[regexp {lane[^0-9]*([0-9]+)} [$inst getName] -> lane]} {
+            lappend srams [list $lane $inst]
+        } else {
+            fail "SRAM [$inst getName] has no lane number"
+        }
+    }
+}
+set srams [lsort -integer -index 0 $srams]
+if {[llength $srams] != 8} {
+    fail "[llength $srams] SRAMs, expected 8"
+}
+
+# Keep-outs around every SRAM
+set halo_min_x 1.0
+set halo_min_y 0.5
+foreach entry $srams {
+    lassign $entry lane inst
+    set box [$inst getBBox]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+            continue
+        }
+        if {[$area xMin] <= [$box xMin] - $halo_min_x * $dbu && [$area xMax] >= [$box xMax] + $halo_min_x * $dbu
+                && [$area yMin] <= [$box yMin] - $halo_min_y * $dbu && [$area yMax] >= [$box yMax] + $halo_min_y * $dbu} {
+            set covered 1
+        }
+    }
+    set rows_inside 0
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {[$area xMax] > [$box xMin] - $halo_min_x * $dbu && [$area xMin] < [$box xMax] + $halo_min_x * $dbu
+                && [$area yMax] > [$box yMin] - $halo_min_y * $dbu && [$area yMin] < [$box yMax] + $halo_min_y * $dbu} {
+            incr rows_inside
+        }
+    }
+    if {!$covered} {
+        fail "SRAM of lane $lane has no hard keep-out of $halo_min_x x $halo_min_y um"
+    } elseif {$rows_inside} {
+        fail "SRAM of lane $lane has $rows_inside rows inside its halo"
+    } else {
+        pass "SRAM of lane $lane keep-out"
+    }
+}
+
+# SRAM pairs: mirrored one west, upright one east, pins facing the channel
+set channel_min 18.0
+set channel_max 22.0
+for {set pair 0} {$pair < [llength $srams] / 2} {incr pair} {
+    set west [lindex $srams [expr {2 * $pair}] 1]
+    set east [lindex $srams [expr {2 * $pair + 1}] 1]
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set channel [expr {[um [$east_box xMin]] - [um [$west_box xMax]]}]
+    set west_pin [um [[[$west findITerm clk] getBBox] xMin]]
+    set east_pin [um [[[$east findITerm clk] getBBox] xMax]]
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+        fail "pair $pair oriented [$west getOrient] and [$east getOrient], expected MY and R0"
+    } elseif {$west_pin < [um [$west_box xMax]] - 1.0 || $east_pin > [um [$east_box xMin]] + 1.0} {
+        fail "pair $pair pins do not face the channel"
+    } elseif {$channel < $channel_min || $channel > $channel_max} {
+        fail [format "pair %d channel %.2f um" $pair $channel]
+    } elseif {[$west_box yMin] != [$east_box yMin]} {
+        fail "pair $pair not in one row"
+    } else {
+        pass [format "pair %d MY and R0 around a %.2f um channel" $pair $channel]
+    }
+}
+set sram_bottom [um [[[lindex $srams 0 1] getBBox] yMin]]
+set sram_top [um [[[lindex $srams 0 1] getBBox] yMax]]
+if {($sram_bottom + $sram_top) / 2 >= $core_bottom + $core_height / 2} {
+    fail "SRAM row is not south of the centre"
+}
+
+# Pins by edge
+proc pin_box {port} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        return {}
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+                [[$box getTechLayer] getName]]
+        }
+    }
+    return {}
+}
+lassign [split $signal_layers -] low_layer high_layer
+set low_level [[$tech findLayer $low_layer] getRoutingLevel]
+set high_level [[$tech findLayer $high_layer] getRoutingLevel]
+set die_left [um [$die xMin]]
+set die_right [um [$die xMax]]
+set die_bottom [um [$die yMin]]
+set die_top [um [$die yMax]]
+
+proc check_pins {patterns edge from to} {
+    set misses {}
+    set count 0
+    foreach port [get_ports $patterns] {
+        set name [get_full_name $port]
+        set box [pin_box $name]
+        incr count
+        if {$box eq {}} {
+            lappend misses "$name unplaced"
+            continue
+        }
+        lassign $box x1 y1 x2 y2 layer
+        set level [[$::tech findLayer $layer] getRoutingLevel]
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {($y1 + $y2) / 2}]
+        switch $edge {
+            bottom {set on_edge [expr {abs($y1 - $::die_bottom) < 0.01}]; set along $x}
+            top {set on_edge [expr {abs($y2 - $::die_top) < 0.01}]; set along $x}
+            left {set on_edge [expr {abs($x1 - $::die_left) < 0.01}]; set along $y}
+            right {set on_edge [expr {abs($x2 - $::die_right) < 0.01}]; set along $y}
+        }
+        if {!$on_edge || $along < $from || $along > $to} {
+            lappend misses [format "%s at %.2f %.2f" $name $x $y]
+        } elseif {$level < $::low_level || $level > $::high_level} {
+            lappend misses "$name on $layer"
+        }
+    }
+    set label [format "%s on the %s edge, %.1f to %.1f um" [join $patterns] $edge $from $to]
+    if {$count == 0} {
+        fail "$label: no such ports"
+    } elseif {[llength $misses]} {
+        fail "$label: [llength $misses] misplaced, first [lindex $misses 0]"
+    } else {
+        pass "$label: $count pins"
+    }
+}
+
+set tile_width [expr {$core_width / 8}]
+for {set lane 0} {$lane < 8} {incr lane} {
+    set tile_left [expr {$core_left + $lane * $tile_width}]
+    check_pins [list rx_clk_$lane rx_rst_n_$lane rx_data_$lane*] bottom $tile_left [expr {$tile_left + $tile_width}]
+}
+set middle [expr {$core_left + $core_width / 2}]
+check_pins {odu_* scan_* test_mode} top [expr {$core_left + 0.2 * $core_width}] [expr {$core_left + 0.8 * $core_width}]
+check_pins {core_clk core_rst_n} top [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+check_pins {pt_in*} left $sram_bottom $sram_top
+check_pins {pt_out*} right $sram_bottom $sram_top
+check_pins {h* irq} right $sram_top $core_top
+
+set unlevel {}
+set bus_low $die_top
+set bus_high $die_bottom
+foreach port [get_ports pt_in*] {
+    set name [get_full_name $port]
+    set out_name [string map {pt_in pt_out} $name]
+    set in_box [pin_box $name]
+    set out_box [pin_box $out_name]
+    if {$in_box eq {} || $out_box eq {} || abs([lindex $in_box 1] - [lindex $out_box 1]) > 0.001} {
+        lappend unlevel $out_name
+    }
+    if {$in_box ne {}} {
+        set bus_low [expr {min($bus_low, [lindex $in_box 1])}]
+        set bus_high [expr {max($bus_high, [lindex $in_box 3])}]
+    }
+}
+if {[llength $unlevel]} {
+    fail "[llength $unlevel] pt_out pins not level with pt_in, first [lindex $unlevel 0]"
+} elseif {abs(($bus_low + $bus_high) / 2 - ($sram_bottom + $sram_top) / 2) > 1.0} {
+    fail [format "pass-through pins centred at %.2f um, SRAM row at %.2f um" \
+        [expr {($bus_low + $bus_high) / 2}] [expr {($sram_bottom + $sram_top) / 2}]]
+} else {
+    pass "pt_out level with pt_in, centred on the SRAM row"
+}
+
+# Routing layers
+if {$signal_layers ne "M2-M7" || $supply_top_layer ne "M9"} {
+    fail "flow settings route signals on $signal_layers and supply up to $supply_top_layer"
+} else {
+    pass "flow settings: signals $signal_layers, supply up to $supply_top_layer"
+}
+set supply_high [[$tech findLayer $supply_top_layer] getRoutingLevel]
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} {
+                    continue
+                }
+                set layer [$wire getTechLayer]
+                if {[$layer getRoutingLevel] > $supply_high} {
+                    incr high_wires
+                }
+            }
+        }
+    }
+}
+if {$high_wires} {
+    fail "$high_wires supply shapes above $supply_top_layer"
+} else {
+    pass "supply shapes at or below $supply_top_layer"
+}
+
+# Scan chains
+set chain_length_limit 700
+set synchronizer_first_stage {(^|[./])meta(\[[0-9]+\])?(\$|$)}
+proc instance {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        regsub -all {([][])} $name {\\\1} escaped
+        set inst [$::block findInst $escaped]
+    }
+    return $inst
+}
+proc through_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+array set domain_of {}
+foreach clock [all_clocks] {
+    foreach cell [all_registers -clock [get_name $clock] -cells -edge_triggered] {
+        lappend domain_of([string map {\\ {}} [get_full_name $cell]]) [get_name $clock]
+    }
+}
+
+set chain_file [open $check_chains]
+gets $chain_file header
+array set chain_members {}
+while {[gets $chain_file line] >= 0} {
+    lassign [split $line \t] chain domain position name leaf scan_in scan_out
+    lappend chain_members($chain) [list $position $name $domain $scan_in $scan_out]
+}
+close $chain_file
+
+set listed 0
+set chain_faults {}
+foreach chain [lsort -integer [array names chain_members]] {
+    set members [lsort -integer -index 0 $chain_members($chain)]
+    set domains {}
+    set previous [through_buffers [[$block findBTerm [lindex $members 0 3]] getNet]]
+    foreach member $members {
+        lassign $member position name domain
+        incr listed
+        set inst [instance $name]
+        if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+            lappend chain_faults "chain $chain: $name is no scan flop"
+            break
+        }
+        if {[through_buffers [[$inst findITerm SI] getNet]] ne $previous} {
+            lappend chain_faults "chain $chain breaks before $name"
+            break
+        }
+        foreach clock [expr {[info exists domain_of($name)] ? $domain_of($name) : {}}] {
+            if {$clock ne "scan_clk" && $clock ni $domains} {
+                lappend domains $clock
+            }
+        }
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set out_net [through_buffers [[$block findBTerm [lindex $members 0 4]] getNet]]
+    if {$out_net ne $previous} {
+        lappend chain_faults "chain $chain does not reach [lindex $members 0 4]"
+    }
+    if {[llength $domains] != 1} {
+        lappend chain_faults "chain $chain spans clocks [join $domains {, }]"
+    }
+    if {[llength $members] > $chain_length_limit} {
+        lappend chain_faults "chain $chain has [llength $members] flops"
+    }
+    if {[regexp $synchronizer_first_stage [lindex $members end 1]]} {
+        lappend chain_faults "chain $chain ends on synchronizer stage [lindex $members end 1]"
+    }
+}
+
+set scan_flops 0
+set unlisted 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+        incr scan_flops
+    }
+}
+if {[array size chain_members] != 32} {
+    fail "[array size chain_members] scan chains, expected 32"
+}
+if {$listed != $scan_flops} {
+    fail "$listed flops in the chain list, $scan_flops scan flops in the design"
+}
+foreach fault $chain_faults {
+    fail $fault
+}
+if {[array size chain_members] == 32 && $listed == $scan_flops && ![llength $chain_faults]} {
+    pass "32 chains, $listed flops, one clock each, none over $chain_length_limit, none ending on a synchronizer"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
+exit 0

@@ -1,0 +1,34 @@
+# Placed design with one SRAM turned upright and one pass-through pin moved
+source [file join [file dirname [info script]] .. .. .. flow settings.tcl]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $placed_def
+set block [ord::get_db_block]
+
+# Lane 2's SRAM faces away from its channel
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master && [regexp {lane[^0-9]*2([^0-9]|$)} [$inst getName]]} {
+        set location [$inst getLocation]
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setLocation {*}$location
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# pt_out[5] half a micron above pt_in[5]
+foreach bpin [[$block findBTerm {pt_out[5]}] getBPins] {
+    foreach box [$bpin getBoxes] {
+        set shift [expr {[$block getDbUnitsPerMicron] / 2}]
+        set layer [$box getTechLayer]
+        set area [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+    }
+    odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create [$block findBTerm {pt_out[5]}]]
+odb::dbBox_create $bpin $layer {*}$area
+$bpin setPlacementStatus FIRM
+
+write_def $::env(DAMAGED_DEF)
