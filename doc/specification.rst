@@ -143,16 +143,22 @@ are the sync header, bits 65 to 2 the payload, payload bit 0 in block bit 2.
      - 56 zero bits, then 0x1E
 
 Written as a two-bit value {bit 1, bit 0}, data blocks carry 2'b01 and the
-two control blocks 2'b10. The 64 payload bits are scrambled with the
+two control blocks 2'b10. Pairing starts at the first marked entry after
+sync; words before it are dropped, since their pair phase is unknown. A start
+block needs both words clean: no error flag, and no K character but the
+marked word's K28.5. A marked word that arrives as the second word of a pair
+(after a lost entry) sends the held word alone as an error block and opens a
+new pair, so the hyperframe keeps its 8192 blocks. The 64 payload bits are scrambled with the
 self-synchronizing scrambler x^58 + x^39 + 1 of IEEE 802.3 clause 49, bit 0
 first; the header is not scrambled. The scrambler state is set to all ones
-by the lane's core reset and then runs on.
+by the lane's core reset and then runs on, through loss of sync too.
 
 ``gearbox`` packs the blocks into 64-bit store words, bit 0 first. A
 hyperframe is 8192 blocks or exactly 8448 store words, so a word boundary
 that coincides with one hyperframe start coincides with every later one. The
-gearbox starts a new word at each hyperframe-start block. At the first start
-after sync any partial word is dropped, and in steady state nothing is lost.
+gearbox starts a new word at each hyperframe-start block and drops any
+partial word; in steady state there is none, so nothing is lost. After reset
+or loss of sync it ignores blocks until the next start block.
 The word that begins with a start block carries a start flag into the store.
 
 Lane store
@@ -195,8 +201,15 @@ arbitration. Only enabled lanes take part.
    raises fit error for that lane and returns to armed, and its lanes take
    the next start.
 3. Running. At the end of the count the group is released on one core
-   cycle. Each lane latches its held words F and the cycles P since its last
-   store write, and its first payload word is due at once.
+   cycle, provided every lane still holds at most 250 words. Each lane
+   latches its held words F and the cycles P since its last store write
+   (0 to 15), and its first payload word is due at once.
+
+An enabled lane that never syncs holds its group in armed: the other lanes
+keep following their newest start, nothing overflows, and the group is
+released once that lane syncs or is disabled. A fit error makes every lane
+of the group give up its start; giving up a start while armed raises no
+flag.
 
 After release a lane's payload words are paced so that each leaves a fixed
 time after its data arrived. Every store write is delayed by P cycles, and
@@ -207,13 +220,19 @@ output rate of a lane follows its input rate exactly, and the store neither
 fills nor drains.
 
 A lane that leaves a running group (disable, reset, loss of sync or of
-signal) stops sending and the others go on. When it comes back it is armed
+signal) stops sending in that same cycle and the others go on. A lane reset
+raises neither loss of sync nor loss of signal. When it comes back it is armed
 again and rejoins at the group's next hyperframe start: at the cycle when
 the group's start payload word is due, a rejoining lane that holds a start
 with at most 250 words is released with the rest in that same cycle. A lane
 that has held a start since it came back but has none, or too many words,
 at that moment is later or earlier than the store can absorb. The group then
 raises realign for that lane, stops, and is released afresh from armed.
+The group's start reference is the lowest-numbered released lane's
+hyperframe-start payload word, found by counting 4224 payload words from its
+release. A rejoining lane that holds only its start word is released as if
+it held two words with no phase, so its first word falls due when its second
+word is stored.
 
 A change of ``GROUP_MODE`` for a radio returns all its groups to armed.
 Enabling a lane in a running group makes it a rejoining lane.
@@ -253,10 +272,16 @@ the lane last served, and an overhead word goes only in a cycle in which no
 payload word is waiting. A lane's overhead word always precedes its own next
 payload word, so a lane whose payload word is due while its overhead word
 still waits competes with its overhead word in the payload round. With the
-output about half full, an overhead word waits only a few cycles, and a
-payload word waits behind at most the seven other lanes and its own overhead
-word. The granted word passes an AND-OR multiplexer into the output
+output about half full, an overhead word usually waits only a few cycles. The granted word passes an AND-OR multiplexer into the output
 register. There is no backpressure.
+
+Lanes whose rows end together bunch their words. When all eight lanes run in
+phase, their rows end in the same burst of eight payload words, the next
+eight payload words fall due about 8.6 cycles later, and the eight overhead
+words find no free cycle before them. Each overhead word then joins its
+lane's payload round, and the last lane waits behind seven payload and
+seven overhead words, 14 cycles. About 24 words must leave within that
+window, so no one-word-per-cycle order does better.
 
 Delay monitor
 -------------
@@ -273,7 +298,13 @@ free-running core-cycle counter, in sixteenths of a core cycle:
   of its word. One unit interval is 1.7293 sixteenths of a core cycle.
 - Exit is the core clock edge at which ``odu_data`` first carries the start
   block's first bit, that is the edge that loads the output register.
-- Dwell is exit minus entry, updated with both stamps on the same cycle.
+- Dwell is exit minus entry, updated with both stamps on the same cycle,
+  two cycles after the exit.
+
+The compensation is 178.352 + 1.7293 x (39 - offset) sixteenths, rounded to
+the nearest sixteenth: 246 at offset 0 and 178 at offset 39. A new mark
+before the exit replaces the pending entry, and the lane's core reset clears
+the stamps.
 
 The stamps are 24 bits, 20 bits of whole cycles and 4 of sixteenths; they
 wrap every 2^20 cycles (0.99 ms). The remaining error is the synchronizer's
@@ -394,20 +425,21 @@ alone in its group at zero build-out. The limit is 56 core cycles.
      - 3
    * - mapper and pacing
      - 1
-   * - arbitration, waiting behind seven lanes' payload words and its own overhead word
-     - 1 + 7 + 1
+   * - arbitration, waiting behind seven lanes' payload and overhead words when rows end together
+     - 1 + 14
    * - output register
      - 1
    * - total
-     - about 48
+     - about 54
 
 A payload word's 128 bits can span three blocks, and a block is formed only
 from both its decoded words, so the assembly term dominates. A lone lane is
 released when it holds its first 128 bits and pacing then lets each payload
 word go as soon as its own 128 bits are stored, so pacing adds nothing at
-zero build-out. Because overhead words yield to payload words, lanes whose
-rows end on the same cycle do not add their overhead words to each other's
-wait. Nothing may be added on this path.
+zero build-out. Overhead words yield to payload words wherever a free cycle
+follows, but when all eight lanes' rows end together the wait reaches 14
+cycles (see the scheduler above), which leaves two cycles of margin. Nothing
+may be added on this path.
 
 Sizes
 =====
