@@ -24,11 +24,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Lane receivers and elastic buffers keep their borders, each built where it
+# stands, so that their cells carry the instance path in the flat netlist and
+# the floorplan can find a lane's logic by name.
+set_keep_hierarchy -in_place lane_rx elastic_buffer
+
 read_rtl -top hilo_fhm $sources
 link_design hilo_fhm
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
-write_netlist $out/hilo_fhm.v
+write_netlist -flat -paths $out/hilo_fhm.v
 report_cell_usage
 report_checks -path_count 5
