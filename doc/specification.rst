@@ -9,7 +9,7 @@ core cycle at most, tagged with the lane number. The block also carries a
 264-bit bus from the Ethernet client mapper to the line framer through two
 register stages, and has an AHB-Lite slave for configuration and status.
 
-It is one flat ASAP7 block, ``hilo_fhm``, of about 50,000 cells and eight
+It is one flat ASAP7 block, ``hilo_fhm``, of about 66,000 cells and eight
 ``fakeram_256x64`` SRAMs, one per lane. What is seen at the ports and
 registers is specified in the interface document; this one explains how the
 block works, why it is sized as it is, and how it is laid out.
@@ -90,11 +90,13 @@ Elastic buffer
 --------------
 
 ``elastic_buffer`` holds ``EB_DEPTH`` entries in flops. The write side runs
-on rx_clk and writes every cycle. Write and read pointers are 4-bit Gray
-counters that count modulo 16 at every depth, so that exactly one bit
-changes per step even at depths of 6, 10 or 12, and each crosses through a
-``sync_2ff``. Separate address counters run modulo ``EB_DEPTH``. The fill is
-the difference of the two pointers and is at most 12.
+on rx_clk and writes every cycle. The write pointer is a 4-bit Gray counter
+that counts modulo 16 at every depth, so that exactly one bit changes per
+step even at depths of 6, 10 or 12, and it crosses into the core through a
+``sync_2ff``. The read pointer counts the same way but stays in the core,
+since nothing on the rx side needs it. Separate address counters run modulo
+``EB_DEPTH`` (on the core side a one-hot read select). The fill is the
+difference of the two pointers and is at most 12.
 
 The core side reads whenever the buffer is not empty, into a read register.
 Because the core clock is 4.3 times faster than the lane clock, each word is
@@ -227,8 +229,10 @@ the group's start payload word is due, a rejoining lane that holds a start
 with at most 250 words is released with the rest in that same cycle. A lane
 that has held a start since it came back but has none, or too many words,
 at that moment is later or earlier than the store can absorb. The group then
-raises realign for that lane, stops, and is released afresh from armed.
-The group's start reference is the lowest-numbered released lane's
+raises realign for that lane and stops: every lane of the group gives up
+the start it holds, returns to armed and takes its next start, so the group
+is released afresh from the next hyperframe (about 67 us later) with all its
+lanes aligned. The group's start reference is the lowest-numbered released lane's
 hyperframe-start payload word, found by counting 4224 payload words from its
 release. A rejoining lane that holds only its start word is released as if
 it held two words with no phase, so its first word falls due when its second
@@ -403,6 +407,73 @@ each rx_clk are 350 ps of insertion delay and 80 ps of skew, and every
 register on a port path must be clocked within 47 ps (5% of the period) of
 the mean core_clk arrival.
 
+Floorplan
+=========
+
+The outline is 2:1 with the long side east-west, sized so that the
+synthesized cells (flops counted at their scan twins' area) and the eight
+SRAMs fill 52% of the core. The first synthesis at ``EB_DEPTH`` 6 gives a core
+of 244.9 x 123.1 um. From south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - contents
+   * - lane band
+     - 28 um
+     - eight lane tiles of 30.6 um in pin order, lane 0 at the west end, each
+       holding that lane's receiver, elastic buffer (both halves, so each Gray
+       pointer stays inside the tile) and rx reset synchronizer
+   * - SRAM row
+     - 42 um
+     - the SRAMs in mirrored pairs (MY, R0), so that lanes 0 and 1, 2 and 3,
+       4 and 5, 6 and 7 share a 20 um channel facing both macros' pins; the
+       row and channels take 4 x (2 x 16.72 + 20) = 213.8 um, which leaves a
+       margin of 15.6 um at each end for the pass-through stages
+   * - north band
+     - 53 um
+     - the rest of the core path, the scheduler under the ODU pins and the
+       registers toward the east edge, placed by the tool
+
+The transcoder, gearbox and store logic of each pair of lanes fills its
+channel and the rows below and above it. Every SRAM has a keep-out of 1.08 um
+at its sides and 0.54 um at top and bottom. The pass-through bus crosses the
+SRAM row on M6 with its pins at matching heights on the west and east edges,
+one pair every 0.128 um, centred on the row. Each stage-1 flop is fixed in
+the west margin at its pin's height, and each stage-2 flop likewise in the
+east margin, so the stage-to-stage path is a straight 230 um run.
+
+The lane pins sit on the south edge within their lane's tile, the ODU output
+in the middle 40% of the north edge with core_clk and core_rst_n at its
+centre and the scan pins beside it, and the AHB pins on the east edge above
+the pass-through bus.
+
+Signals use M2 to M7. The power grid has M1 rails, M8 and M9 straps with via
+stacks down to the rails, and an M5 grid over each SRAM's M4 supply pins.
+Well taps stand at most 25 um apart, with one at each end of every row piece.
+
+Power and IR drop
+=================
+
+The limit is 3% of 0.63 V, 18.9 mV, on each of VDD and VSS. The block shares
+the chip's drop budget with the levels above it, so this 3% is the block's
+own share and counts from the block's supply pins. Each SRAM is charged its
+model's clock energy (gated on access, about 0.7 mW) plus 1.5 mW on top, so
+the grid over the SRAM row is sized for about 2.3 mW per macro.
+
+Scan
+====
+
+Scan is full and mux-D. Every flop but the first two stages of each reset
+synchronizer (which have an asynchronous clear, and no ASAP7 scan flop does)
+is a scan flop. The 32 chains each hold one clock domain (about 22 on
+core_clk, two on hclk and one for each lane clock), none over about 700
+flops, stitched by location in clock-leaf order, and no chain ends on a
+synchronizer's first stage. In shift mode every register is clocked by
+scan_clk through its domain's clock mux, and scan_en opens every clock gate.
+
 Latency
 =======
 
@@ -449,6 +520,37 @@ is released only while every lane holds at most 250 words, so skew plus
 build-out up to (250 - 2) x 8.385 = 2079 core cycles (1.96 us) fits. The
 prefetch FIFO and pacing hold at most a few more.
 
-``EB_DEPTH`` sets the size of the block most, about 170 cells per entry and
-lane. It is planned at 8 and may go from 6 to 12 to bring the block nearest
-50,000 cells after the first synthesis.
+``EB_DEPTH`` sets the size of the block most. It was planned at 8 and may go
+from 6 to 12 to bring the block nearest 50,000 cells after the first
+synthesis. With the final RTL, synthesis gives 67,630 cells at depth 8 and
+65,518 at depth 6, about 132 cells per entry and lane, so the depth is 6 and
+the planned size of about 50,000 cells is corrected to about 66,000. Even
+the smallest depth leaves the block 31% over the plan: the tallies behind
+the plan had put the units at 55,000 to 60,000 cells before any entry was
+counted.
+
+.. list-table:: Cells by unit, first synthesis (depth 8, binary read address)
+   :header-rows: 1
+
+   * - instance
+     - cells
+   * - core path (eight lanes' transcoder, gearbox, store, mapper and delay
+       monitor, two group aligners, scheduler)
+     - 35,794
+   * - elastic buffers, eight
+     - 12,665
+   * - lane receivers, eight
+     - 11,984
+   * - AHB registers
+     - 3,686
+   * - core-side registers and status copy
+     - 2,621
+   * - pass-through bus
+     - 1,056
+   * - reset synchronizers and top
+     - 190
+
+The core path is the largest part because each lane holds several 128-bit
+and 64-bit word registers (prefetch FIFO, mapper word, gearbox words) and its
+delay monitor keeps five 24-bit time registers; the status copy in both
+clock domains adds about 1,400 flops.
