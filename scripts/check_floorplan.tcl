@@ -264,15 +264,7 @@ if {$high_wires} {
 
 # Scan chains
 set chain_length_limit 700
-set synchronizer_first_stage {(^|[./])meta(\[[0-9]+\])?(\$|$)}
-proc instance {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        regsub -all {([][])} $name {\\\1} escaped
-        set inst [$::block findInst $escaped]
-    }
-    return $inst
-}
+set synchronizer_first_stage {(^|[./])meta(\\?\[[0-9]+\\?\])?(\$|$)}
 proc through_buffers {net} {
     while {$net ne "NULL"} {
         set driver ""
@@ -289,23 +281,35 @@ proc through_buffers {net} {
     return $net
 }
 
+# The chain list names flops as the netlist does, and the database escapes their
+# brackets, so names are matched through the timer's own map and never rewritten.
 array set domain_of {}
+array set flop_named {}
 foreach clock [all_clocks] {
     foreach cell [all_registers -clock [get_name $clock] -cells -edge_triggered] {
-        lappend domain_of([string map {\\ {}} [get_full_name $cell]]) [get_name $clock]
+        set name [get_full_name $cell]
+        lappend domain_of($name) [get_name $clock]
+        set flop_named($name) [sta::sta_to_db_inst $cell]
     }
 }
 
 set chain_file [open $check_chains]
 gets $chain_file header
 array set chain_members {}
+array set times_listed {}
+array set listed_inst {}
+set listed 0
 while {[gets $chain_file line] >= 0} {
     lassign [split $line \t] chain domain position name leaf scan_in scan_out
     lappend chain_members($chain) [list $position $name $domain $scan_in $scan_out]
+    incr times_listed($name)
+    incr listed
+    if {[info exists flop_named($name)]} {
+        set listed_inst([$flop_named($name) getName]) 1
+    }
 }
 close $chain_file
 
-set listed 0
 set chain_faults {}
 foreach chain [lsort -integer [array names chain_members]] {
     set members [lsort -integer -index 0 $chain_members($chain)]
@@ -313,8 +317,7 @@ foreach chain [lsort -integer [array names chain_members]] {
     set previous [through_buffers [[$block findBTerm [lindex $members 0 3]] getNet]]
     foreach member $members {
         lassign $member position name domain
-        incr listed
-        set inst [instance $name]
+        set inst [expr {[info exists flop_named($name)] ? $flop_named($name) : "NULL"}]
         if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} {
             lappend chain_faults "chain $chain: $name is no scan flop"
             break
@@ -346,11 +349,22 @@ foreach chain [lsort -integer [array names chain_members]] {
 }
 
 set scan_flops 0
-set unlisted 0
+set unlisted {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL"} {
         incr scan_flops
+        if {![info exists listed_inst([$inst getName])]} {
+            lappend unlisted [$inst getName]
+        }
     }
+}
+foreach name [array names times_listed] {
+    if {$times_listed($name) > 1} {
+        lappend chain_faults "$name listed $times_listed($name) times"
+    }
+}
+if {[llength $unlisted]} {
+    lappend chain_faults "[llength $unlisted] scan flops in no chain, first [lindex $unlisted 0]"
 }
 if {[array size chain_members] != 32} {
     fail "[array size chain_members] scan chains, expected 32"

@@ -1,4 +1,4 @@
-# Placed design with one SRAM turned upright and one pass-through pin moved
+# Placed design with one SRAM turned upright, one pass-through pin moved and one scan chain cut
 source [file join [file dirname [info script]] .. .. .. flow settings.tcl]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -30,5 +30,22 @@ foreach bpin [[$block findBTerm {pt_out[5]}] getBPins] {
 set bpin [odb::dbBPin_create [$block findBTerm {pt_out[5]}]]
 odb::dbBox_create $bpin $layer {*}$area
 $bpin setPlacementStatus FIRM
+
+# Chain 5 skips a flop: the one at position 10 takes its scan input from position 12
+set chain_list [open $scan_chain_file]
+gets $chain_list
+while {[gets $chain_list line] >= 0} {
+    lassign [split $line \t] chain domain position name
+    if {$chain == 5} {
+        set chain_five($position) $name
+    }
+}
+close $chain_list
+proc flop {name} {
+    return [$::block findInst [regsub -all {[][]} $name {\\&}]]
+}
+set scan_input [[flop $chain_five(10)] findITerm SI]
+$scan_input disconnect
+$scan_input connect [[[flop $chain_five(12)] findITerm QN] getNet]
 
 write_def $::env(DAMAGED_DEF)
