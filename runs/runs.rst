@@ -1,0 +1,82 @@
+Runs
+====
+
+One line per run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and the constraints' uncertainty;
+placement runs use placement parasitics. Hold is repaired only from the clock
+tree on, so placement runs give no hold figure. Area is standard-cell area
+without the SRAMs (5,617.9 um2 for the eight).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - core_clk WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - synth-d8
+     - 2026-12-20-synthesis-depth
+     - synthesis
+     - -39 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 67,630
+     - 14,815
+   * - synth-d6
+     - 2026-12-20-synthesis-depth
+     - synthesis
+     - -50 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 65,518
+     - 14,490
+   * - place-1
+     - 2026-12-20-placement-timing
+     - placement
+     - -228.8
+     - -6,070
+     - not run
+     - 0.097 (placer)
+     - not run
+     - 72,517
+     - 10,796
+   * - place-6
+     - 2026-12-20-placement-timing
+     - placement
+     - +66.0
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 71,080
+     - 10,760
+   * - place-8
+     - 2026-12-20-placement-timing
+     - placement
+     - +66.7
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 68,679
+     - 10,309
+   * - place-9
+     - 2026-12-20-scan-chains
+     - placement, chains whole
+     - +104.8
+     - 0
+     - not run
+     - 0.099 (placer)
+     - not run
+     - 68,380
+     - 10,310
