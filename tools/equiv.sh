@@ -53,7 +53,9 @@ input_paths:
 verilog_design1_top: hilo_fhm
 verilog_design2_top: hilo_fhm
 liberty_files: [${library_list%, }]
-mode: replace
+mode: reset
+reset: {core_rst_n: 0, hresetn: 0, rx_rst_n_0: 0, rx_rst_n_1: 0, rx_rst_n_2: 0, rx_rst_n_3: 0, rx_rst_n_4: 0, rx_rst_n_5: 0, rx_rst_n_6: 0, rx_rst_n_7: 0}
+reset_cycles: 8
 golden_x: free
 coarse_cells: true
 clock: [core_clk, rx_clk_0, rx_clk_1, rx_clk_2, rx_clk_3, rx_clk_4, rx_clk_5, rx_clk_6, rx_clk_7, hclk, scan_clk]
