@@ -76,8 +76,8 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
+      "period_ns": null,
+      "target_ns": null
     }
   ],
   "reset": {
