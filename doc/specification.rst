@@ -276,7 +276,11 @@ the lane last served, and an overhead word goes only in a cycle in which no
 payload word is waiting. A lane's overhead word always precedes its own next
 payload word, so a lane whose payload word is due while its overhead word
 still waits competes with its overhead word in the payload round. With the
-output about half full, an overhead word usually waits only a few cycles. The granted word passes an AND-OR multiplexer into the output
+output about half full, an overhead word usually waits only a few cycles.
+A granted lane offers its next word in the cycle of the grant, so a lane's
+overhead word and its due payload word leave on consecutive cycles, and a
+lane that has stopped running offers nothing, not even a word it still
+holds. The granted word passes an AND-OR multiplexer into the output
 register. There is no backpressure.
 
 Lanes whose rows end together bunch their words. When all eight lanes run in
