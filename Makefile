@@ -15,7 +15,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 LAYOUT_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES))),$(wildcard flow/*))
 LAYOUT_STAGES = floorplan pdn place cts route finish
 
-.PHONY: all synth floorplan pdn place cts route finish sim equiv signoff-ci signoff FORCE
+.PHONY: all synth floorplan pdn place cts route finish sim equiv checks check-placed check-cases signoff-ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -82,9 +82,35 @@ sim:
 equiv: $(LAYOUT)/place.odb
 	$(EQUIV) $(LAYOUT)/place.v $(BUILD)/equiv $(BUILD)/synth/stages $(RTL_FILES)
 
+# Own checks, for what the sign-off command does not measure
+REPORTS := $(BUILD)/reports
+CHECK_ENV = CHECK_DEF=$(LAYOUT)/finish.def CHECK_SPEF=$(LAYOUT)/finish.spef CHECK_NETLIST=$(LAYOUT)/finish.v REPORT_DIR=$(REPORTS) THREADS=$(THREADS)
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+check-placed: $(LAYOUT)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+checks: $(LAYOUT)/finish.odb
+	@mkdir -p $(REPORTS)
+	$(CHECK_ENV) $(OPENROAD) scripts/clock_report.tcl
+	$(CHECK_ENV) $(OPENROAD) scripts/gray_bus_report.tcl
+	$(CHECK_ENV) $(OPENROAD) scripts/slvt_share.tcl
+	NETLIST=$(LAYOUT)/finish.v CHAINS=$(LAYOUT)/scan_chains.tsv WORK=$(BUILD)/scan THREADS=$(THREADS) tests/scan/run.sh
+	NETLIST=$(LAYOUT)/finish.v CHAINS=$(LAYOUT)/scan_chains.tsv WORK=$(BUILD)/reset tests/reset/run.sh
+
+# Each own check must fail on its damaged input
+check-cases: $(LAYOUT)/place.odb
+	tests/cases/floorplan_bad/run.sh
+	tests/cases/scan_chain_cut/run.sh
+	tests/cases/reset_unknown_output/run.sh
+	tests/cases/slvt_share_bad/run.sh
+	tests/cases/clock_skew_bad/run.sh
+	tests/cases/gray_bus_bad/run.sh
+
 # Sign-off
 signoff-ci:
 	.ci/run
 
 signoff: finish
 	signoff run signoff/hilo_fhm.toml -j $(THREADS)
+	$(MAKE) THREADS=$(THREADS) checks
