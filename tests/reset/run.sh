@@ -1,15 +1,15 @@
 #!/bin/sh
-# Four-state reset check of the layout netlist in Icarus Verilog
+# Four-state reset check of the layout netlist
 set -eu
 cd "$(dirname "$0")/../.."
 
 NETLIST=${NETLIST:-build/layout/place.v}
 CHAINS=${CHAINS:-build/layout/scan_chains.tsv}
 WORK=${WORK:-build/reset}
+THREADS=${THREADS:-4}
 
-for tool in python3 iverilog vvp; do
-    command -v $tool > /dev/null || { echo "RESET FAIL: $tool not found"; exit 1; }
-done
+command -v python3 > /dev/null || { echo "RESET FAIL: python3 not found"; exit 1; }
+[ -x tools/sim_netlist.sh ] || { echo "RESET FAIL: tools/sim_netlist.sh missing"; exit 1; }
 [ -s "$NETLIST" ] || { echo "RESET FAIL: $NETLIST missing or empty"; exit 1; }
 [ -n "${FLOW_HOME:-}" ] || { echo "RESET FAIL: FLOW_HOME not set"; exit 1; }
 mkdir -p "$WORK"
@@ -20,19 +20,15 @@ rm -f "$log"
 python3 scripts/liberty_models.py --four-state --liberty "$FLOW_HOME/platforms/asap7/lib/NLDM/*_SS_*.lib*" \
     --netlist "$NETLIST" --skip fakeram_256x64 --output "$WORK/cells.v"
 
-# Build
-start=$(date +%s)
-iverilog -g2012 -o "$WORK/reset_check.vvp" -s reset_check_tb \
-    "$WORK/cells.v" sim/fakeram_256x64.sv "$NETLIST" tests/reset/reset_check_tb.sv \
-    > "$WORK/build.log" 2>&1 || { tail -20 "$WORK/build.log"; echo "RESET FAIL: build"; exit 1; }
-built=$(date +%s)
-
 # Run from all-unknown flops and SRAM words
+start=$(date +%s)
 status=0
-timeout 900 vvp -n "$WORK/reset_check.vvp" > "$log" 2>&1 || status=$?
+timeout 900 tools/sim_netlist.sh --work "$WORK/sim" --top reset_check_tb --threads "$THREADS" \
+    "$WORK/cells.v" sim/fakeram_256x64.sv "$NETLIST" tests/reset/reset_check_tb.sv > "$log" 2>&1 || status=$?
 finished=$(date +%s)
-grep -E '^(FAIL|RESET|data)|FATAL|ERROR' "$log" || true
-echo "build $((built - start)) s, run $((finished - built)) s"
+grep -E '^(FAIL|RESET|data)' "$log" || true
+[ "$status" -eq 0 ] || tail -5 "$log"
+echo "simulation $((finished - start)) s"
 
 if [ "$status" -ne 0 ] || ! grep -q '^RESET PASS' "$log" || grep -q '^FAIL' "$log"; then
     # Last flop of each chain whose output stayed unknown

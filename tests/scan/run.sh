@@ -9,9 +9,8 @@ WORK=${WORK:-build/scan}
 SEED=${SEED:-1}
 THREADS=${THREADS:-4}
 
-for tool in python3 verilator; do
-    command -v $tool > /dev/null || { echo "SCAN FAIL: $tool not found"; exit 1; }
-done
+command -v python3 > /dev/null || { echo "SCAN FAIL: python3 not found"; exit 1; }
+[ -x tools/sim_netlist.sh ] || { echo "SCAN FAIL: tools/sim_netlist.sh missing"; exit 1; }
 for file in "$NETLIST" "$CHAINS"; do
     [ -s "$file" ] || { echo "SCAN FAIL: $file missing or empty"; exit 1; }
 done
@@ -27,23 +26,16 @@ python3 tests/scan/scan_chains.py --chains "$CHAINS" --netlist "$NETLIST" --outp
     > "$WORK/scan_chains.txt"
 tail -1 "$WORK/scan_chains.txt"
 
-# Build
-# The data-flow optimizer and an optimized C++ compile take most of the build at this size and save only a second
-# of run time, so both are off.
-start=$(date +%s)
-verilator --binary --timing -fno-dfg --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-    --top-module scan_shift_tb -Mdir "$WORK/obj" -j "$THREADS" --build-jobs "$THREADS" \
-    -CFLAGS -O0 -I"$WORK" \
-    "$WORK/cells.v" sim/fakeram_256x64.sv "$NETLIST" tests/scan/scan_shift_tb.sv \
-    > "$WORK/build.log" 2>&1 || { tail -20 "$WORK/build.log"; echo "SCAN FAIL: build"; exit 1; }
-built=$(date +%s)
-
 # Run from a random state of every flop and SRAM word
+start=$(date +%s)
 status=0
-timeout 600 "$WORK/obj/Vscan_shift_tb" +verilator+rand+reset+2 +verilator+seed+"$SEED" > "$log" 2>&1 || status=$?
+timeout 600 tools/sim_netlist.sh --work "$WORK/sim" --top scan_shift_tb --include "$WORK" \
+    --seed "$SEED" --random-start hilo_fhm --threads "$THREADS" \
+    "$WORK/cells.v" sim/fakeram_256x64.sv "$NETLIST" tests/scan/scan_shift_tb.sv > "$log" 2>&1 || status=$?
 finished=$(date +%s)
-grep -E '^(FAIL|chain|SCAN|start state)|%Error|Assertion' "$log" || true
-echo "build $((built - start)) s, run $((finished - built)) s, seed $SEED"
+grep -E '^(FAIL|chain|SCAN|start state)' "$log" || true
+[ "$status" -eq 0 ] || tail -5 "$log"
+echo "simulation $((finished - start)) s, seed $SEED"
 
 if [ "$status" -ne 0 ] || ! grep -q '^SCAN PASS' "$log" || grep -q '^FAIL' "$log"; then
     echo "SCAN FAIL: see $log"
