@@ -472,10 +472,12 @@ Scan
 
 Scan is full and mux-D. Every flop but the first two stages of each reset
 synchronizer (which have an asynchronous clear, and no ASAP7 scan flop does)
-is a scan flop. The 32 chains each hold one clock domain (about 22 on
-core_clk, two on hclk and one for each lane clock), none over about 700
-flops, stitched by location in clock-leaf order, and no chain ends on a
-synchronizer's first stage. In shift mode every register is clocked by
+is a scan flop. The 32 chains each hold one clock domain (21 on core_clk,
+three on hclk and one for each lane clock, which gives the shortest longest
+chain), none over about 700 flops, stitched by location in clock-leaf order.
+No chain ends on a synchronizer's first stage, and every chain ends on a
+flop with a reset, so that each scan output is known after reset in
+functional mode. In shift mode every register is clocked by
 scan_clk through its domain's clock mux, and scan_en opens every clock gate.
 
 Latency
