@@ -39,3 +39,14 @@ scheme = "other"
 from = ["core_rst_n", "rx_rst_n_*", "hresetn"]
 modes = ["shift"]
 reason = "resets are held inactive by the tester while scan_clk shifts every chain"
+
+# Coverage
+[[coverage.exclude]]
+module = "clock_mux"
+text = ["select_test ? test_clk : functional_clk"]
+reason = "test_mode is held low in functional simulation. The scan clock path is exercised by the scan-shift simulation of the stitched netlist, because the RTL has no chains."
+
+[[coverage.exclude]]
+module = "group_aligner"
+text = ["default: begin"]
+reason = "the group state is only ever assigned armed, counting or running, so the fourth code cannot occur and the arm only returns it to armed"
