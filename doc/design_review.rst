@@ -28,9 +28,9 @@ rows.
      - Release pacing: each lane latches its held words and write phase at
        release, and a payload word is due only when the delayed write count
        recurs, so each lane leaves at its own input rate.
-     - ``+test=groups``: dwell and alignment on the second and later
-       hyperframes with build-out above zero; rate per lane against 239/238
-       of its input.
+     - ``+test=groups`` and ``+test=rejoin``: dwell and alignment on the
+       second and later hyperframes with build-out above zero; every run:
+       rate per lane against 239/238 of its input.
    * - DR-02
      - Latency undercounted: a 128-bit word spans up to three blocks, and
        assembly takes up to 6 rx cycles (26 core cycles), giving 55 to 62
@@ -50,7 +50,8 @@ rows.
        cycles after.
      - ``+test=resets``: each reset alone in traffic at varied pointer
        phases, no word twice or out of order, no replayed mark; assertion
-       of one Gray bit per step; formal check of the buffer.
+       of one Gray bit per step in every run; formal check of the buffer
+       (not yet conclusive, see the open items).
    * - DR-04
      - Configuration crossing against separate resets and zero-wait writes:
        stale capture after a core reset, lanes running that the registers
@@ -60,9 +61,11 @@ rows.
      - One configuration image, copied at the start of each four-phase
        transfer and sent again after every write and after either reset;
        each side's handshake is reset by both domains' resets.
-     - ``+test=config``: back-to-back and burst writes in traffic, each
-       reset alone mid-transfer, a write in the first cycle after each
-       reset; the applied configuration is always one whole image.
+     - ``+test=groups``: burst writes during a core reset with decoys
+       ahead of the final image, the same image again in traffic, a core
+       reset in traffic; ``+test=resets``: bus resets in traffic and an
+       access in the first cycle after each reset; every image the core
+       applies is checked whole.
    * - DR-05
      - First AHB access after ``hresetn``: completed with OKAY while the
        slave is still held in reset, so the write is lost or a read returns
@@ -70,24 +73,25 @@ rows.
      - high
      - ``hreadyout`` low while the registers are in reset (see DR-22 for
        the address phase); ERROR for unmapped addresses and sizes.
-     - ``+test=ahb``: write and read back in the first cycle after
-       ``hresetn`` and after each other reset.
+     - ``+test=groups`` and ``+test=resets``: write and read back in the
+       first cycle after ``hresetn`` and after each other reset; ERROR
+       responses in every run's register checks.
    * - DR-06
      - Status set and clear race: a snapshot taken before the clear re-sets
        the flag, or a late clear wipes a new event.
      - high
      - Sticky flags live in the core; the clear travels as a mask and a set
        in the same cycle wins; a lane's stamps are copied together.
-     - ``+test=status``: an event within 100 ns of its clear, none lost or
-       doubled.
+     - ``+test=errors``: a code error on lane 6 around its clear, none
+       lost or doubled; a STATUS_LO clear that touches one lane's byte.
    * - DR-07
      - Elastic-buffer depths of 6, 10 and 12 with Gray pointers modulo 2D
        change three bits at the wrap, and odd depths have no cyclic code.
      - medium
      - Gray pointers count modulo 16 at every depth; separate address
        counters modulo the depth.
-     - Gray-step assertion in every run; formal check of the buffer at the
-       chosen depth.
+     - Gray-step assertion in every run; formal check of the buffer at
+       depth 8 (bounded to 92 steps, not yet a proof).
    * - DR-08
      - Delay-monitor entry ignores the comma offset: commas at bit 1 and bit
        39 are stamped on one cycle though 38 UI (4.1 core cycles) apart.
@@ -103,7 +107,10 @@ rows.
      - Before release each lane follows its newest start and gives it up
        past 250 words; only enabled lanes count; release only when skew
        plus build-out fits; rejoin at the group's next start.
-     - ``+test=group_faults`` and ``+test=rejoin``.
+     - ``+test=errors``: one dead lane in a group of four, build-out one
+       word inside and one word beyond the store, a lane that loses its
+       start while its group counts; ``+test=rejoin``: partners that sync
+       a hyperframe apart, lane 2 of a group of four reset in traffic.
    * - DR-10
      - Scan through gated registers: inferred gates with their test enable
        tied low, and shift hold never repaired behind a gate.
@@ -155,7 +162,8 @@ rows.
        its group waiting.
      - low
      - Core-side watchdog on write-pointer activity raises LOS.
-     - ``+test=errors``: one rx clock stopped in traffic.
+     - ``+test=errors``: one rx clock stopped in traffic, and pauses just
+       short of the watchdog that must not raise LOS.
    * - DR-18
      - core_clk insertion delay: trial trees reached 490 to 516 ps with RVT
        clock cells and about 388 ps with LVT, against 350 ps.
@@ -178,8 +186,9 @@ rows.
      - ``reset_sync`` ends in two plain flops after the two that release the
        reset, so the logic sees assertion and release on the clock; short
        pulses are still caught.
-     - ``+test=resets``; the structure of ``reset_sync`` is checked by the
-       sign-off crossings check.
+     - The reset scheme of the sign-off crossings check on the final
+       netlist; ``+test=resets`` for the lanes left untouched. Simulation
+       cannot show the hazard itself.
    * - DR-21
      - Fill-based pacing keeps a group misaligned: with lane 1 eight cycles
        behind lane 0, both hold one word at release and their starts leave
@@ -198,7 +207,8 @@ rows.
      - The address phase is captured on the raw ``hresetn`` (released on an
        hclk edge, as AMBA requires) and its data phase is held until the
        registers leave reset, then performed.
-     - ``+test=ahb`` with ``hready`` driven by another slave.
+     - ``+test=groups`` and ``+test=resets``, with ``hready`` driven by
+       another slave.
    * - DR-23
      - A lane that returns with 200 ns more delay can never rejoin its
        running group in alignment.
