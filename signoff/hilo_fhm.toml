@@ -1,6 +1,9 @@
 include = "signoff/hilo_fhm.limits.toml"
 design = "design.json"
 
+# The clock audit alone took over half an hour at this size
+patience = 3
+
 [files]
 synth = "build/synth/hilo_fhm.v"
 def = "build/layout/finish.def"
