@@ -454,9 +454,14 @@ in the middle 40% of the north edge with core_clk and core_rst_n at its
 centre and the scan pins beside it, and the AHB pins on the east edge above
 the pass-through bus.
 
-Signals use M2 to M7. The power grid has M1 rails, M8 and M9 straps with via
-stacks down to the rails, and an M5 grid over each SRAM's M4 supply pins.
-Well taps stand at most 25 um apart, with one at each end of every row piece.
+Signals use M2 to M7. The power grid has M1 rails and M9 straps (1.6 um wide
+at a 10.8 um pitch) with via stacks down to every rail, and over each SRAM
+an M5 grid on its M4 supply pins carried up by M8 straps to M9. The plan
+also had M8 straps over the whole core. Narrow M8 straps along the rails,
+the only form the grid generator would build under the M9 straps, left
+108,764 V8 cut-spacing violations after routing (run route-2), so the core
+grid goes without them until the via arrays are mended. Well taps stand at
+most 25 um apart, with one at each end of every row piece.
 
 Power and IR drop
 =================
