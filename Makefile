@@ -15,10 +15,10 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 LAYOUT_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES))),$(wildcard flow/*))
 LAYOUT_STAGES = floorplan pdn place cts route finish
 
-.PHONY: all synth floorplan pdn place cts route finish sim equiv checks check-placed check-cases signoff-ci signoff FORCE
+.PHONY: all synth floorplan pdn place cts route finish handoff sim equiv checks check-placed check-cases signoff-ci signoff FORCE
 .DELETE_ON_ERROR:
 
-all: finish
+all: handoff
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage redoes itself on new
@@ -73,6 +73,18 @@ finish: $(LAYOUT)/finish.odb
 $(LAYOUT)/%.odb: $(STAMPS)/%
 	@mkdir -p $(LAYOUT)
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT)/$*.log flow/$*.tcl
+
+# Hand-off views
+# GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and the Gray-bus report
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(LAYOUT)/finish.odb
+	@mkdir -p $(HANDOFF)
+	VIEW_CORNER=slow HANDOFF_DIR=$(HANDOFF) $(LAYOUT_ENV) $(PNR) -log $(HANDOFF)/slow.log flow/handoff.tcl
+	VIEW_CORNER=fast HANDOFF_DIR=$(HANDOFF) $(LAYOUT_ENV) $(PNR) -log $(HANDOFF)/fast.log flow/handoff.tcl
+	cp $(LAYOUT)/hilo_fhm.gds $(LAYOUT)/finish.v $(LAYOUT)/finish.spef $(HANDOFF)/
+	mkdir -p $(HANDOFF)/constraints && cp constraints/*.sdc $(HANDOFF)/constraints/
+	$(CHECK_ENV) REPORT_DIR=$(HANDOFF) $(OPENROAD) scripts/gray_bus_report.tcl
 
 # Simulation
 sim:
