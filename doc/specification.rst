@@ -416,8 +416,9 @@ Floorplan
 
 The outline is 2:1 with the long side east-west, sized so that the
 synthesized cells (flops counted at their scan twins' area) and the eight
-SRAMs fill 52% of the core. The first synthesis at ``EB_DEPTH`` 6 gives a core
-of 244.9 x 123.1 um. From south to north:
+SRAMs fill 52% of the core. It was frozen with the RTL at a core of
+244.512 x 123.120 um inside a die of 248.832 x 127.440 um (31,711 um2), with
+a 2.16 um ring between the two. From south to north:
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +436,7 @@ of 244.9 x 123.1 um. From south to north:
      - the SRAMs in mirrored pairs (MY, R0), so that lanes 0 and 1, 2 and 3,
        4 and 5, 6 and 7 share a 20 um channel facing both macros' pins; the
        row and channels take 4 x (2 x 16.72 + 20) = 213.8 um, which leaves a
-       margin of 15.6 um at each end for the pass-through stages
+       margin of 15.4 um at each end for the pass-through stages
    * - north band
      - 53 um
      - the rest of the core path, the scheduler under the ODU pins and the
@@ -565,3 +566,12 @@ The core path is the largest part because each lane holds several 128-bit
 and 64-bit word registers (prefetch FIFO, mapper word, gearbox words) and its
 delay monitor keeps five 24-bit time registers; the status copy in both
 clock domains adds about 1,400 flops.
+
+RTL freeze
+==========
+
+The RTL and the outline were frozen on 2026-12-20, once the first full
+sign-off pass had run on the routed design and the bench reached 100% of
+lines and branches. From then on an RTL change needs a reason from a report,
+a review or a failing test, named in its run record, and coverage is checked
+on every landing.
