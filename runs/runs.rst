@@ -80,3 +80,73 @@ without the SRAMs (5,617.9 um2 for the eight).
      - not run
      - 68,380
      - 10,310
+   * - place-10
+     - 2026-12-20-scan-chains
+     - placement, chains end on reset flops
+     - +41.0
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 68,450
+     - 10,253
+   * - place-11
+     - 2026-12-20-clock-tree
+     - placement, port buffers, frozen outline
+     - +62.9
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 69,482
+     - 10,335
+   * - cts-3
+     - 2026-12-20-clock-tree
+     - GDS (copy of place-8)
+     - +51.4 (extracted)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 (router)
+     - 74,147
+     - 10,808
+   * - route-2
+     - 2026-12-20-power-grid-drc
+     - detailed route, stopped
+     - +25.1 (global route)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 108,764 (router, V8)
+     - 74,233
+     - 10,768
+   * - route-3
+     - 2026-12-20-signoff-1
+     - GDS, full sign-off
+     - +30.3 (extracted)
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 (router); deck: see record
+     - 74,250
+     - 10,760
+   * - route-4a
+     - 2026-12-20-power-grid-drc
+     - GDS, layout checks only
+     - +33.7 (extracted)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - deck: 41 markers, 2 rules
+     - 74,207
+     - 10,758
+   * - route-4b
+     - 2026-12-20-power-grid-drc
+     - detailed route, stopped
+     - not recorded
+     - n/a
+     - n/a
+     - 0
+     - 361 (router, V8)
+     - n/a
+     - n/a
