@@ -57,7 +57,15 @@ eleven mutually asynchronous clocks slow down. Its figures are in
        or routing (record 2026-12-20-power-grid-drc); open
 
 A second run (signoff-2) repeated structure, crossings and gate-level
-simulation on the same layout with those changes.
+simulation on the same layout, rebuilt from the committed flow, with those
+changes::
+
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  crossings    10 of 10 items passed, 234 s
+    PASS  gatesim      10 of 10 items passed, 528 s
+
+The crossings listed as "other" (the scan outputs, and the resets in shift
+mode) are taken on their reasons and not verified by the command.
 
 Not run in signoff-1: the project's own checks, which ran separately on
 route-3 and all passed (clock insertion and skew, Gray bus, SLVT share, scan
