@@ -291,11 +291,14 @@ Timing of register effects
 --------------------------
 
 Reads of STATUS_*, LANE_STATE, ENTRY_*, EXIT_* and DWELL_* return a copy of
-the core's values that is refreshed about every 20 hclk cycles. The three
-stamps of one lane always come from the same hyperframe.
+the core's values that is refreshed every 6 hclk cycles (24 ns) at the
+specified clocks. The copy always holds a lane's three stamps from the same
+hyperframe; three separate reads can straddle a refresh, so software reads
+the stamps twice if it needs them together. The link relies on the core
+clock being faster than hclk, as specified.
 
 A write to LANE_ENABLE, GROUP_MODE or BUILDOUT_N reaches the core within
-about 20 hclk cycles. A write of ones to STATUS_LO or STATUS_HI clears those
+6 hclk cycles of its data phase. A write of ones to STATUS_LO or STATUS_HI clears those
 flags in the core in the same way; a read shortly after the clear may still
 show the flag until the copy is refreshed.
 
