@@ -49,8 +49,8 @@ late_flag: !perl -pi -e "s/write_resetting <= !wr_rst_n \|\| write_clearing;/wri
 valid_stuck: !perl -pi -e "s/rd_valid <= read_enable;/rd_valid <= 1'b0;/" elastic_buffer_read.sv
 two_hot_select: !perl -pi -e "s/read_select  <= EB_DEPTH'\(1\);/read_select  <= EB_DEPTH'(3);/" elastic_buffer_read.sv
 
-depth12: read_slang -G EB_DEPTH=12 --top elastic_buffer_props sync_2ff_settling.sv reset_sync.sv elastic_buffer_read.sv elastic_buffer_props.sv
-~depth12: read_slang -G EB_DEPTH=6 --top elastic_buffer_props sync_2ff_settling.sv reset_sync.sv elastic_buffer_read.sv elastic_buffer_props.sv
+depth12: read_slang -G EB_DEPTH=12 --top elastic_buffer_props sync_2ff_settling.sv reset_sync.sv ICGx1_ASAP7_75t_R.sv clock_gate.sv elastic_buffer_read.sv elastic_buffer_props.sv
+~depth12: read_slang -G EB_DEPTH=6 --top elastic_buffer_props sync_2ff_settling.sv reset_sync.sv ICGx1_ASAP7_75t_R.sv clock_gate.sv elastic_buffer_read.sv elastic_buffer_props.sv
 prep -top elastic_buffer_props
 
 # The clock generator runs on the solver's own step, so that no step is idle
@@ -78,5 +78,7 @@ write_address_follows_fault: chformal -assert -remove t:$check c:write_address_f
 [files]
 sync_2ff_settling.sv
 ../../rtl/reset_sync.sv
+../../sim/ICGx1_ASAP7_75t_R.sv
+../../rtl/clock_gate.sv
 ../../rtl/elastic_buffer.sv
 elastic_buffer_props.sv

@@ -57,9 +57,12 @@ module elastic_buffer_props #(
         end
     end
 
+    // Scan enable stays low, because an open test enable loads every entry
+    // on every write clock and the order check would then fail falsely.
     elastic_buffer #(
         .EB_DEPTH (EB_DEPTH)
     ) dut (
+        .scan_en  (1'b0),
         .wr_clk   (wr_clk),
         .wr_rst_n (wr_rst_n),
         .wr_entry ({39'd0, write_sequence}),
