@@ -5,7 +5,8 @@ Design review
 The plan was read against the requirements before any design work, by
 working concrete cases through it: ordinary traffic, limits, errors and
 mode changes, and the budgets. A second reading of the same plan added rows
-DR-20 to DR-25. Each row gives the failing case, its severity, what the
+DR-20 to DR-25, and the plan for clock gating throughout added DR-26 to
+DR-29. Each row gives the failing case, its severity, what the
 design does about it, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=...``). IDs are stable; later reviews add
 rows.
@@ -237,3 +238,46 @@ rows.
        own lane's next payload word.
      - ``+test=workload`` with coincident row ends, FIGURE
        lane_latency_cycles.
+   * - DR-26
+     - The tree builder, given only the tap and mux nets, builds no tree
+       behind a bank gate (a gate driving 45 to 672 clock pins breaks the
+       slew limit) and does not balance gated branches: with most core_clk
+       sinks behind gates the port registers fall about 50 ps early and
+       skew passes 80 ps.
+     - high
+     - Every gated net goes to the builder first, so each bank has its own
+       tree and the tap trees balance gated against free registers. Early
+       taps get pad buffers until every tap's mean arrival matches, and
+       each SRAM gate is clocked from the level that puts its SRAM at the
+       mean. Gates are SLVT and sized by fan-out.
+     - Clock-tree record (insertion, skew and port-register offset per
+       clock at SS and FF, gated and free sinks apart); ``make checks``
+       (clock report); sign-off clocks, electrical and slack.
+   * - DR-27
+     - A spare flop excluded from optimization stops the tree builder, and
+       a spare scan flop that no clock reaches breaks chain stitching and
+       the own scan checks.
+     - medium
+     - Spare flops are plain flops without scan, clock tied low, and free
+       for the builder; spare gates are excluded from optimization; the own
+       scan and floorplan checks name the spares by pattern.
+     - CI floorplan and scan rules check; ``make checks`` (scan shift and
+       reset) on the final netlist with the spares in.
+   * - DR-28
+     - With a gate inside the buffer, the proof's file list is incomplete,
+       and a free test enable loads every entry on every write clock, so
+       the order property fails falsely.
+     - medium
+     - The proof reads the gate wrapper and its cell model, and the harness
+       ties the test enable low.
+     - ``make formal`` at depths 6 and 12, with each of the 17 fault tasks
+       failing.
+   * - DR-29
+     - Registering the mapper's take or the FIFO shift makes a lane granted
+       on consecutive cycles copy one store word twice and lose two, and
+       moves a released lane off its group's common cycle.
+     - medium
+     - These enables stay combinational, timed to the gate's clock pin,
+       with the gate beside the logic that forms them.
+     - Sign-off slack (clock-gating checks) at SS; ``+test=workload`` and
+       ``+test=groups`` on the unchanged testbench.

@@ -411,6 +411,219 @@ each rx_clk are 350 ps of insertion delay and 80 ps of skew, and every
 register on a port path must be clocked within 47 ps (5% of the period) of
 the mean core_clk arrival.
 
+Clock gating
+============
+
+Every bank of 16 or more flops that loads under one enable takes its clock
+through ``clock_gate`` (an ICG cell whose test enable is ``scan_en``), and
+its feedback mux is gone. A smaller bank keeps its mux, because a gate draws
+about as much as a flop. The design has 161 bank gates and the eight SRAM
+gates. They hold 10,620 of the 13,972 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (clock)
+     - gate
+     - bank
+     - enable
+     - flops
+     - gates
+     - duty
+   * - elastic_buffer (rx_clk_N)
+     - ``storage_bank[i].u_storage_gate``
+     - ``storage[i]``
+     - write address is i, and the buffer is not clearing
+     - 45
+     - 48
+     - 1 in 6 rx cycles
+   * - elastic_buffer (core_clk)
+     - ``u_read_entry_gate``
+     - ``rd_entry``
+     - read
+     - 45
+     - 8
+     - 0.231
+   * - transcoder
+     - ``u_first_word_gate``
+     - ``first_data``, ``first_mark``, ``first_bad``
+     - first word of a pair held
+     - 34
+     - 8
+     - 0.116
+   * - transcoder
+     - ``u_block_gate``
+     - ``block``
+     - reset, or a block formed
+     - 66
+     - 8
+     - 0.116
+   * - gearbox
+     - ``u_merge_gate``
+     - ``leftover``, ``word``
+     - block valid, or a full leftover sent
+     - 128
+     - 8
+     - 0.119
+   * - lane_store
+     - ``u_fifo_0_gate``, ``u_fifo_1_gate``
+     - ``fifo[0]``, ``fifo[1]``
+     - a push into that word, the take, or (word 0) a restart
+     - 64
+     - 16
+     - 0.118
+   * - lane_store
+     - ``u_fifo_2_gate``, ``u_fifo_3_gate``
+     - ``fifo[2]``, ``fifo[3]``
+     - a push into that word
+     - 64
+     - 16
+     - 0 in steady state, only with a backlog
+   * - oduflex_mapper
+     - ``u_word_gate``
+     - ``odu_word``
+     - release, or an overhead or payload word loaded
+     - 128
+     - 8
+     - 0.0599
+   * - oduflex_mapper
+     - ``u_sequence_gate``
+     - ``column``, ``row``, ``multiframe``, hyperframe count
+     - reset, release, or a payload word loaded
+     - 32
+     - 8
+     - 0.0596
+   * - oduflex_mapper
+     - ``u_bip_gate``
+     - ``bip_sum``, ``bip_last``, ``bip_before``
+     - reset, release, or a grant of a payload word
+     - 24
+     - 8
+     - 0.0596
+   * - delay_monitor
+     - ``u_pending_entry_gate``
+     - ``pending_entry``
+     - hyperframe mark seen
+     - 24
+     - 8
+     - once a hyperframe
+   * - delay_monitor
+     - ``u_stamp_gate``
+     - ``entry``, ``exit``, ``dwell``
+     - reset, or a stamp update
+     - 72
+     - 8
+     - once a hyperframe
+   * - group_aligner
+     - ``u_machine_gate``
+     - ``state``, ``count``, ``count_done``
+     - reset, a mode change, or a group that changes state or counts
+     - 60
+     - 2
+     - group events only
+   * - core_registers
+     - ``u_capture_gate``
+     - ``lane_enable``, ``group_mode``, ``buildout``
+     - link reset, or a configuration captured
+     - 108
+     - 1
+     - on a configuration transfer
+   * - core_registers
+     - ``u_status_flags_gate``
+     - ``status_flags``
+     - reset, a capture (with its clear mask), or a flag set
+     - 64
+     - 1
+     - on an event
+   * - core_registers
+     - ``u_status_image_gate``
+     - ``status_image``
+     - status transfer started
+     - 672
+     - 1
+     - 1 in 25.5 cycles
+   * - ahb_regs (hclk)
+     - ``u_configuration_gate``
+     - ``lane_enable``, ``group_mode``, ``irq_enable``, ``buildout``
+     - reset, or a good write
+     - 116
+     - 1
+     - on a write
+   * - ahb_regs (hclk)
+     - ``u_clear_pending_gate``
+     - ``clear_pending``
+     - reset, configuration transfer started, or a good write
+     - 64
+     - 1
+     - on a write
+   * - ahb_regs (hclk)
+     - ``u_config_image_gate``
+     - ``config_image``
+     - configuration transfer started
+     - 172
+     - 1
+     - on a write
+   * - ahb_regs (hclk)
+     - ``u_shadow_gate``
+     - ``shadow_*``
+     - reset, or the synchronized status request while unacknowledged
+     - 672
+     - 1
+     - 1 in 6 hclk cycles
+
+Flops are per gate and gates count every lane. The duty is the share of
+cycles with the enable high once every lane runs, measured on the workload
+run with a probe beside the unchanged testbench.
+
+Some registers stay on the free clock because they load on nearly every
+edge: the lane receiver (its word registers, sync state and counters), the
+pass-through stages, the synchronizers, the Gray pointers and their read
+side, the reset synchronizers, the scheduler's output register, the mapper's
+write history, and the delay monitor's elapsed count, which counts every
+cycle while an entry is pending. The configuration registers on the bus side
+share one gate that opens on any good write, because no single register
+reaches 16 flops. The address decode stays as a mux behind it.
+
+A reset or a functional clear (release, lane clear, loss of sync) that loads
+a register is part of its enable, so no register keeps a stale value behind
+a closed gate. The FIFO words, ``odu_word`` and the images have no reset and
+keep none. Enables that are this cycle's decision stay combinational: the
+mapper's take of a payload word (the scheduler's grant with the lane's
+release) opens ``odu_word`` and the first two FIFO words in the same cycle.
+Registering it would make a lane granted on consecutive cycles copy one word
+twice and lose another. Each such enable is timed to the gate's own clock
+pin, and the gate stands beside the logic that forms it.
+
+In shift mode ``scan_en`` opens every gate, so each chain shifts through
+gated and free flops alike.
+
+Clock trees
+-----------
+
+core_clk runs from its mux at mid-width above the SRAM row through a root,
+two halves and four columns (one over each SRAM channel) and two margin
+buffers to ten taps: one north and one south of each channel, and one in each
+pass-through margin. The trunk is placed by script, and the tree builder
+makes the leaf trees below the taps and the trees of the other clocks.
+
+The builder hangs a gate on its leaf net like a register and makes no tree
+behind a gate whose net it is not given. The flow therefore gives it every
+gated net first, so each bank gets its own tree behind its gate, and then
+the taps and the other clocks' roots. When it builds a tap's tree it knows
+the delay behind each gate, and it balances the gated registers against the
+free ones by clocking the free ones later. A bank gate with its tree takes
+about 80 to 100 ps at the slow corner, against about 40 ps for a leaf
+buffer, so taps with many gated banks (the north band) end about 50 ps later
+than taps with few (the south band and the margins). Each early tap gets
+small buffers in front of it until its registers' mean arrival meets the
+latest tap's. The SRAMs are off the tree while it is built, and each SRAM
+gate then takes its clock from the net up its branch at which the SRAM lands
+nearest the mean register arrival.
+
+Bank gates are SLVT, ICGx2 to ICGx4 by fan-out, like the other clock cells.
+The insertion delay is budgeted with the gate included, and the ungated port
+registers sit at the mean of their taps, so the port budgets hold.
+
 Floorplan
 =========
 
