@@ -37,7 +37,7 @@ $(STAMPS)/floorplan: flow/floorplan.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(BUILD)
 $(STAMPS)/pdn: flow/pdn.tcl $(LAYOUT_SHARED) $(LAYOUT)/floorplan.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/place: flow/place.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/pdn.odb FORCE
+$(STAMPS)/place: flow/place.tcl flow/spares.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/pdn.odb FORCE
 	$(content_stamp)
 
 $(STAMPS)/cts: flow/cts.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/place.odb FORCE
@@ -135,6 +135,7 @@ checks: $(LAYOUT)/finish.odb
 # Each own check must fail on its damaged input
 check-cases: $(LAYOUT)/place.odb
 	tests/cases/floorplan_bad/run.sh
+	tests/cases/spare_flops_bad/run.sh
 	tests/cases/scan_chain_cut/run.sh
 	tests/cases/reset_unknown_output/run.sh
 	tests/cases/slvt_share_bad/run.sh

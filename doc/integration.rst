@@ -480,6 +480,98 @@ the 1.1 um gaps between the straps, so it does not by itself keep the top's
 signals out. The top should add a signal routing blockage on M8 and M9 over
 the block's outline.
 
+Spare cells
+===========
+
+The block carries 702 spare cells, about 1% of its placed cells, so that a
+later fix can be made in the metal layers alone. They come in 78 groups of
+nine, and each group sits beside the unit it is most likely to serve. A tie
+cell (``TIELOx1_ASAP7_75t_R``) in each group holds every input of its spares
+low, and their outputs are left unconnected.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - n in the group
+     - cell
+   * - 0, 1
+     - ``NAND2x1_ASAP7_75t_R``
+   * - 2, 3
+     - ``NOR2x1_ASAP7_75t_R``
+   * - 4, 5
+     - ``INVx1_ASAP7_75t_R``
+   * - 6
+     - ``AO22x1_ASAP7_75t_R``
+   * - 7
+     - ``BUFx2_ASAP7_75t_R``
+   * - 8
+     - ``DFFHQNx1_ASAP7_75t_R``
+
+The kit has no 2:1 mux, so the AO22 serves as one, with one of the group's
+inverters on the select. The flop is a plain flop without a scan input.
+
+Group g of a unit holds the spares ``spare_<unit>_<n>`` with n from 9 g to
+9 g + 8, in the order of the table, and its tie cell is
+``spare_<unit>_tie<g>`` on the net ``spare_<unit>_low<g>``. For example,
+``spare_lane_rx_3_17`` is the flop of the second group beside lane 3's
+receiver, and its clock and data sit on ``spare_lane_rx_3_low1``.
+
+.. list-table:: Groups by unit
+   :header-rows: 1
+
+   * - unit
+     - beside the cells of
+     - groups
+   * - lane_rx_N
+     - ``u_lane_rx_N``, in lane N's tile
+     - 3 for each lane
+   * - elastic_buffer_N
+     - ``u_elastic_buffer_N``, in lane N's tile
+     - 3 for each lane
+   * - lane_path_N
+     - ``u_core_path.u_lane_path_N``
+     - 3 for each lane
+   * - scheduler
+     - the rest of ``u_core_path``, the ODU scheduler and group aligners
+     - 2
+   * - ahb_regs
+     - ``u_ahb_regs``
+     - 2
+   * - core_registers
+     - ``u_core_registers``
+     - 2
+
+The spares are added after global placement and scan stitching, before the
+last sizing pass and detailed placement (``flow/spares.tcl``). A unit's
+cells are sorted along the longer side of the area they cover and cut into
+as many equal shares as the unit has groups, and each group starts at the
+median point of one share. Spares of a lane's receiver and elastic buffer
+join that lane's placement region, since detailed placement keeps every
+other cell out of it. The pass-through stages and the reset synchronizers
+get no spares.
+
+The spare gates, the tie cells and the tie nets are marked dont_touch, so
+timing repair, resizing and hold fixing leave them as they are. The spare
+flops are not marked, because the clock tree builder stops at a flop that
+is excluded from optimization. With their clock tied low they lie on no
+clock tree and no timed path, so no later stage has reason to change them.
+
+The spare flops stay out of the scan chains. The floorplan check
+(``make check-placed``) lets a flop out of the chains only if it is named as
+a spare or is a reset synchronizer stage with an asynchronous clear, and it
+fails a spare that is a scan flop. It also lists the spares by cell and
+counts those in use, a spare being free while every input sits on a tie
+cell's net. The scan-shift check applies the same rule to the netlist. In
+the four-state reset simulation the spare flops stay unknown, which is
+harmless as long as they drive nothing. The case
+``tests/cases/spare_flops_bad`` runs the floorplan check on a copy of the
+placed design with one spare flop turned into a scan flop and one plain flop
+added outside the chains, and expects it to fail on both.
+
+A metal-only change moves a spare's inputs from the tie net to the logic
+and wires its output. A spare flop that is put to use gets its clock from
+the nearest leaf of its domain's tree and remains outside the scan chains.
+
 Hand-off views
 ==============
 

@@ -379,6 +379,87 @@ if {[array size chain_members] == 32 && $listed == $scan_flops && ![llength $cha
     pass "32 chains, $listed flops, one clock each, none over $chain_length_limit, none ending on a synchronizer"
 }
 
+# Flops out of the chains
+# Two kinds may stay out. Spare flops (spare_<unit>_<n>) are plain flops with clock
+# and data tied low until a metal change uses them, so they have no scan input. The
+# first two stages of each reset synchronizer have an asynchronous clear, which no
+# scan flop of the kit has.
+set spare_pattern {^spare_[a-z0-9_]+_[0-9]+$}
+set spare_flops 0
+set reset_stages 0
+set out_of_chain {}
+set spare_faults {}
+foreach cell [all_registers -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [info exists listed_inst($name)]} {
+        continue
+    }
+    if {[regexp $spare_pattern $name]} {
+        if {[$inst findITerm SI] ne "NULL"} {
+            lappend spare_faults "spare flop $name is a scan flop"
+        } else {
+            incr spare_flops
+        }
+    } elseif {[$inst findITerm SI] ne "NULL"} {
+        continue
+    } elseif {[string match DFFASR* [$master getName]]} {
+        incr reset_stages
+    } else {
+        lappend out_of_chain $name
+    }
+}
+if {[llength $out_of_chain]} {
+    lappend spare_faults "[llength $out_of_chain] flops in no chain and neither spare nor reset stage,\
+        first [lindex $out_of_chain 0]"
+}
+if {$spare_flops == 0} {
+    lappend spare_faults "no spare flop named spare_<unit>_<n>"
+}
+foreach fault $spare_faults {
+    fail $fault
+}
+if {![llength $spare_faults]} {
+    pass "out of the chains: $spare_flops spare flops (spare_*) and $reset_stages reset synchronizer stages\
+        (asynchronous clear)"
+}
+
+# Spare cells, and how many a metal change has taken
+# A spare is free while every input sits on a tie cell's net.
+array set spare_kinds {}
+set spares_in_use 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set master_name [[$inst getMaster] getName]
+    incr spare_kinds([regsub {_ASAP7_75t_.*} $master_name {}])
+    if {[string match TIE* $master_name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set tied 0
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            incr spares_in_use
+            break
+        }
+    }
+}
+set kinds [join [lmap kind [lsort [array names spare_kinds]] {list $spare_kinds($kind) $kind}] ", "]
+pass "spare cells: $kinds; $spares_in_use in use"
+
 if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1

@@ -27,6 +27,8 @@ timeout 900 tools/sim_netlist.sh --work "$WORK/sim" --top reset_check_tb --threa
     "$WORK/cells.v" sim/fakeram_256x64.sv "$NETLIST" tests/reset/reset_check_tb.sv > "$log" 2>&1 || status=$?
 finished=$(date +%s)
 grep -E '^(FAIL|RESET|data)' "$log" || true
+spare_flops=$(grep -c -E '^ *DFF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_' "$NETLIST" || true)
+echo "spare flops (spare_*): $spare_flops, clock tied low, so they stay unknown and must reach no checked output"
 [ "$status" -eq 0 ] || tail -5 "$log"
 echo "simulation $((finished - start)) s"
 

@@ -8,6 +8,8 @@ import sys
 COLUMNS = ["chain", "domain", "position", "instance", "clock_leaf", "scan_in", "scan_out"]
 PORT_BIT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
 SCAN_FLOP = re.compile(r"^\s*(SDF\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+PLAIN_FLOP = re.compile(r"^\s*(DFF\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+SPARE = re.compile(r"^spare_[a-z0-9_]+_[0-9]+$")
 
 
 def fail(message):
@@ -78,13 +80,31 @@ def main():
 
     # Every scan flop of the netlist on a chain
     with open(arguments.netlist, errors="replace") as handle:
-        flops = {match.group(2).lstrip("\\") for match in SCAN_FLOP.finditer(handle.read())}
+        text = handle.read()
+    flops = {match.group(2).lstrip("\\") for match in SCAN_FLOP.finditer(text)}
+    spare_scan = sorted(name for name in flops if SPARE.match(name))
+    if spare_scan:
+        fail(f"{len(spare_scan)} spare flops are scan flops, first {spare_scan[0]}")
     missing = sorted(flops - set(listed))
     unknown = sorted(set(listed) - flops)
     if missing:
         fail(f"{len(missing)} scan flops of the netlist on no chain, first {missing[0]}")
     if unknown:
         fail(f"{len(unknown)} listed instances are no scan flop of the netlist, first {unknown[0]}")
+
+    # Plain flops stay out of the chains only as spares, whose clock is tied low, or as
+    # reset synchronizer stages, which have an asynchronous clear that no scan flop has.
+    spares, reset_stages, others = [], [], []
+    for match in PLAIN_FLOP.finditer(text):
+        cell, name = match.group(1), match.group(2).lstrip("\\")
+        if SPARE.match(name):
+            spares.append(name)
+        elif cell.startswith("DFFASR"):
+            reset_stages.append(name)
+        else:
+            others.append(name)
+    if others:
+        fail(f"{len(others)} plain flops neither spare nor reset stage, first {sorted(others)[0]}")
 
     def array(values):
         return "'{" + ", ".join(str(value) for value in values) + "}"
@@ -97,7 +117,8 @@ def main():
     for number in range(arguments.ports):
         print(f"chain {number:2d} {chains[number]['domain']:9s} {lengths[number]:4d} flops"
               f" scan_in[{inputs[number]}] scan_out[{outputs[number]}]")
-    print(f"scan_chains: {len(listed)} flops on {arguments.ports} chains, longest {max(lengths)}")
+    print(f"scan_chains: {len(listed)} flops on {arguments.ports} chains, longest {max(lengths)},"
+          f" and off them {len(spares)} spare flops (spare_*) and {len(reset_stages)} reset synchronizer stages")
 
 
 if __name__ == "__main__":
