@@ -46,10 +46,10 @@ $(STAMPS)/cts: flow/cts.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/place.odb 
 $(STAMPS)/route: flow/route.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/cts.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/eco: flow/eco.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/route.odb FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/merge_gds.py $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/route.odb FORCE
 	$(content_stamp)
 
-$(STAMPS)/finish: flow/finish.tcl flow/clock_picture.py $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/eco.odb FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/clock_picture.py flow/unit_picture.py flow/merge_gds.py $(LAYOUT_SHARED) $(CONSTRAINTS) $(LAYOUT)/eco.odb FORCE
 	$(content_stamp)
 
 FORCE:

@@ -586,8 +586,8 @@ reaches 16 flops. The address decode stays as a mux behind it.
 
 A reset or a functional clear (release, lane clear, loss of sync) that loads
 a register is part of its enable, so no register keeps a stale value behind
-a closed gate. The FIFO words, ``odu_word`` and the images have no reset and
-keep none. Enables that are this cycle's decision stay combinational: the
+a closed gate. The FIFO words, ``odu_word`` and the two images have no reset,
+as in 1.0, so their gates open only on a load. Enables that are this cycle's decision stay combinational: the
 mapper's take of a payload word (the scheduler's grant with the lane's
 release) opens ``odu_word`` and the first two FIFO words in the same cycle.
 Registering it would make a lane granted on consecutive cycles copy one word
@@ -611,16 +611,19 @@ behind a gate whose net it is not given. The flow therefore gives it every
 gated net first, so each bank gets its own tree behind its gate, and then
 the taps and the other clocks' roots. When it builds a tap's tree it knows
 the delay behind each gate, and it balances the gated registers against the
-free ones by clocking the free ones later. A bank gate with its tree takes
-about 80 to 100 ps at the slow corner, against about 40 ps for a leaf
-buffer, so taps with many gated banks (the north band) end about 50 ps later
-than taps with few (the south band and the margins). Each early tap gets
+free ones by clocking the free ones later. The trees behind the gates take
+about 50 to 100 ps at the slow corner before the gate's own delay, so taps
+with many gated banks end up to about 60 ps later than taps with few (the
+pass-through margins most of all). Each early tap gets
 small buffers in front of it until its registers' mean arrival meets the
 latest tap's. The SRAMs are off the tree while it is built, and each SRAM
 gate then takes its clock from the net up its branch at which the SRAM lands
 nearest the mean register arrival.
 
-Bank gates are SLVT, ICGx2 to ICGx4 by fan-out, like the other clock cells.
+Bank gates are SLVT like the other clock cells. The flow starts them at
+ICGx2 to ICGx4 by fan-out, and the tree builder, which takes each gate as
+the root of its bank's tree, sizes it for that tree's load. In the 1.1
+layout every bank gate came out as ICGx8DC, and the SRAM gates stay ICGx4.
 The insertion delay is budgeted with the gate included, and the ungated port
 registers sit at the mean of their taps, so the port budgets hold.
 
@@ -664,9 +667,9 @@ the west margin at its pin's height, and each stage-2 flop likewise in the
 east margin, so the stage-to-stage path is a straight 230 um run.
 
 The lane pins sit on the south edge within their lane's tile, the ODU output
-in the middle 40% of the north edge with core_clk and core_rst_n at its
-centre and the scan pins beside it, and the AHB pins on the east edge above
-the pass-through bus.
+in the middle 40% of the north edge with core_clk and core_rst_n at
+mid-width and the scan pins beside them, and the AHB pins on the east edge
+above the pass-through bus.
 
 Signals use M2 to M7. The power grid is described in the next section. Well
 taps stand at most 25 um apart, with one at each end of every row piece.
@@ -679,7 +682,7 @@ the chip's drop budget with the levels above it, so this 3% is the block's
 own share and counts from the block's supply pins. Each SRAM is charged its
 model's clock energy (gated on access, about 0.7 mW) plus 1.5 mW on top, so
 the grid over the SRAM row is sized for about 2.3 mW per macro. The whole
-block draws 41.2 mW in the workload (signoff-1).
+block draws @@POWER@@ mW in the workload with clock gating (@@SIGNOFF@@), against 41.0 mW in release 1.0 (signoff-4).
 
 The grid has four levels:
 
@@ -839,3 +842,12 @@ sign-off pass had run on the routed design and the bench reached 100% of
 lines and branches. From then on an RTL change needs a reason from a report,
 a review or a failing test, named in its run record, and coverage is checked
 on every landing.
+
+Release 1.1 changed the RTL once after the freeze, for clock gating
+throughout, which the requirements ask for and 1.0 had only on the SRAMs.
+The reason is the sign-off power table of 1.0: of the 29.0 mW the cells drew
+in the workload, 11.0 mW was in flops that load under an enable through a
+feedback mux but take the clock on every edge. The function did not change,
+the testbench stayed as released in 1.0, and the outline stayed frozen.
+Synthesis went from 65,156 cells to 51,869, since every gated bank loses its
+feedback mux.
