@@ -249,7 +249,7 @@ rows.
        tree and the tap trees balance gated against free registers. Early
        taps get pad buffers until every tap's mean arrival matches, and
        each SRAM gate is clocked from the level that puts its SRAM at the
-       mean. Gates are SLVT and sized by fan-out.
+       mean. Gates are SLVT, sized by the builder for their trees.
      - Clock-tree record (insertion, skew and port-register offset per
        clock at SS and FF, gated and free sinks apart); ``make checks``
        (clock report); sign-off clocks, electrical and slack.

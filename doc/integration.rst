@@ -9,11 +9,11 @@ pins lie on the die edge on M4, M5 and M6, and the supply pins are M9 straps
 over the core. Inside, signals use M2 to M7, and the power grid uses M1, M7,
 M8 and M9, with M5 and M6 over the SRAMs.
 
-Every figure here comes from the current layout, run route-5, which
-``make finish`` built from commit d648335, or from the project's own checks
-on it (run "checks on route-5"), unless a table names another run. What the
-ports carry is specified in the interface document, and how the block works
-in the specification.
+Every figure here comes from the layout of release 1.1, run gated-7, which
+``make finish THREADS=8`` built from commit a397a73, or from the project's
+own checks on it (run "checks on gated-7"), unless a table names another
+run. What the ports carry is specified in the interface document, and how
+the block works in the specification.
 
 Pins
 ====
@@ -48,51 +48,52 @@ cross.
      - order
    * - rx_data_0[39:0], rx_clk_0, rx_rst_n_0
      - M5
-     - 4.524 to 31.692
+     - 7.596 to 31.692
      - 31.692
      - 1st from the west
    * - rx_data_1[39:0], rx_clk_1, rx_rst_n_1
      - M5
-     - 42.540 to 58.860
+     - 44.172 to 58.860
      - 58.860
      - 2nd
    * - rx_data_2[39:0], rx_clk_2, rx_rst_n_2
      - M5
-     - 65.772 to 85.356
-     - 85.356
+     - 72.300 to 86.028
+     - 85.932
      - 3rd
    * - rx_data_3[39:0], rx_clk_3, rx_rst_n_3
      - M5
-     - 95.724 to 119.340
-     - 116.076
+     - 105.612 to 118.092
+     - 115.980
      - 4th
    * - rx_data_4[39:0], rx_clk_4, rx_rst_n_4
      - M5
-     - 125.964 to 147.372
-     - 127.596
+     - 128.652 to 146.220
+     - 130.956
      - 5th
    * - rx_data_5[39:0], rx_clk_5, rx_rst_n_5
      - M5
-     - 157.644 to 181.548
-     - 157.644
+     - 166.668 to 179.148
+     - 167.340
      - 6th
    * - rx_data_6[39:0], rx_clk_6, rx_rst_n_6
      - M5
-     - 189.900 to 209.196
-     - 189.900
+     - 190.764 to 204.396
+     - 193.452
      - 7th
    * - rx_data_7[39:0], rx_clk_7, rx_rst_n_7
      - M5
-     - 217.164 to 243.084
+     - 217.164 to 241.068
      - 217.164
      - 8th, at the east end
 
 North edge
 ----------
 
-The ODU output takes the middle of the north edge, with core_clk and
-core_rst_n at the edge's midpoint (x = 124.416) inside its span. The scan
-inputs lie west of it and the scan outputs east.
+core_clk and core_rst_n sit at the middle of the north edge, 0.48 um
+either side of its midpoint (x = 124.416). The ODU output lies just west of
+them, its span ending 6.336 um short of core_clk. The scan inputs lie west
+of the ODU pins and the scan outputs east of the clock pins.
 
 .. list-table:: North edge
    :header-rows: 1
@@ -107,16 +108,16 @@ inputs lie west of it and the scan outputs east.
      - 1st from the west (scan_clk at 69.804)
    * - odu_data[127:0], odu_lane[2:0], odu_valid
      - M5
-     - 83.340 to 128.748
+     - 84.972 to 117.612
      - 2nd
    * - core_clk, core_rst_n
      - M5
      - 123.948 and 124.908
-     - inside the ODU span, 0.48 um either side of the midpoint
+     - 3rd, 0.48 um either side of the midpoint
    * - scan_out[31:0]
      - M5
      - 173.388 to 176.364
-     - 3rd
+     - 4th
 
 West and east edges
 -------------------
@@ -152,8 +153,8 @@ AHB-Lite pins lie above the bus on the east edge.
        hrdata[31:0], hreadyout, hresp, irq
      - east
      - M4
-     - 73.260 to 121.932
-     - above the bus (hclk at 93.324)
+     - 73.260 to 114.156
+     - above the bus (hclk at 103.212)
 
 Clocks
 ======
@@ -161,21 +162,28 @@ Clocks
 The port budgets count from the mean arrival of each clock at the block's
 registers (see Port budgets), so the top should balance each clock to that
 mean. For example, at SS a core_clk edge reaches the block's registers on
-average 236.2 ps after it reaches the core_clk pin. The top's registers that
+average 283.7 ps after it reaches the core_clk pin. The top's registers that
 exchange data with the block on core_clk, such as the ODU multiplexer's
-capture registers, should see the same edge about 236.2 ps after the block's
+capture registers, should see the same edge about 283.7 ps after the block's
 core_clk pin does, and any difference beyond the uncertainty in the
 constraints comes out of the port budget. The Liberty views carry the
 insertion delay inside their arcs, so a top timed with them sees it without
 help. The figures below are for building the top's clock trees.
 
+The register banks' clock gates sit inside the block's clock trees, each at
+the root of its bank's own tree, so the top sees only the clock pins and
+needs nothing for the gates. Every arrival below counts the gate in the
+path of the registers behind it.
+
 The clock report times the functional mode, as the hand-off views do, so we
 balance to its means. The mean is taken midway between the early and late
 arrival of each register, the insertion delay is the latest late arrival and
 the skew is the spread of the late arrivals, in ps from the clock pin. The
-core_clk sinks include the eight SRAM clock pins.
+core_clk sinks include the eight SRAM clock pins, and at both corners the
+earliest and the latest core_clk sink is an SRAM clock pin (lane 5's and
+lane 2's). The flops alone spread over 29.9 ps at SS and 21.9 ps at FF.
 
-.. list-table:: Clock report, functional mode (checks on route-5)
+.. list-table:: Clock report, functional mode (checks on gated-7)
    :header-rows: 1
 
    * - clock
@@ -188,86 +196,119 @@ core_clk sinks include the eight SRAM clock pins.
      - FF skew
    * - core_clk
      - 9,830 flops, 8 SRAMs
-     - 236.2
-     - 265.0
-     - 27.3
-     - 155.1
-     - 174.7
-     - 19.1
+     - 283.7
+     - 339.4
+     - 50.4
+     - 185.7
+     - 214.7
+     - 29.3
    * - rx_clk_0
      - 386
-     - 128.9
-     - 145.7
-     - 11.3
-     - 80.9
-     - 91.8
-     - 7.1
+     - 163.9
+     - 186.8
+     - 18.1
+     - 106.4
+     - 124.6
+     - 22.4
    * - rx_clk_1
      - 386
-     - 128.8
-     - 143.6
-     - 12.1
-     - 80.3
-     - 89.6
-     - 7.8
+     - 171.6
+     - 189.7
+     - 5.7
+     - 108.5
+     - 120.4
+     - 7.6
    * - rx_clk_2
      - 386
-     - 129.8
-     - 150.0
-     - 13.8
-     - 81.5
-     - 95.5
-     - 11.2
+     - 170.9
+     - 195.0
+     - 18.9
+     - 112.1
+     - 130.9
+     - 25.1
    * - rx_clk_3
      - 386
-     - 128.3
-     - 145.6
-     - 13.5
-     - 80.0
-     - 90.6
-     - 8.7
+     - 163.3
+     - 184.9
+     - 17.6
+     - 104.8
+     - 121.5
+     - 19.9
    * - rx_clk_4
      - 386
-     - 127.8
-     - 143.6
-     - 10.7
-     - 79.4
-     - 88.7
-     - 5.7
+     - 170.6
+     - 189.4
+     - 6.7
+     - 107.5
+     - 120.2
+     - 7.2
    * - rx_clk_5
      - 386
-     - 129.6
-     - 149.3
-     - 15.7
-     - 81.1
-     - 94.5
-     - 11.2
+     - 196.7
+     - 224.3
+     - 18.0
+     - 128.5
+     - 146.1
+     - 22.0
    * - rx_clk_6
      - 386
-     - 122.0
-     - 137.0
-     - 6.2
-     - 75.9
-     - 85.2
-     - 4.4
+     - 163.4
+     - 183.2
+     - 9.5
+     - 104.2
+     - 119.1
+     - 13.0
    * - rx_clk_7
      - 386
-     - 126.9
-     - 144.1
-     - 12.0
-     - 80.1
-     - 91.2
-     - 7.6
+     - 159.7
+     - 180.5
+     - 9.6
+     - 101.4
+     - 115.9
+     - 11.4
 
 Every figure is within the specification's targets of 350 ps insertion and
-80 ps skew. The clock report does not cover hclk, and scan_clk is timed only
-in the shift mode. The finish stage reports every functional clock under the
+80 ps skew.
+
+The clock report splits each clock's flops into those behind a gate and the
+free ones. On core_clk the tree builder clocks the free flops later to
+balance them against the gated ones, and the two sets arrive together. Their
+late means differ by 1.6 ps at SS and 2.5 ps at FF.
+
+.. list-table:: core_clk flops, late arrival (checks on gated-7)
+   :header-rows: 1
+
+   * - flops
+     - count
+     - SS range
+     - SS mean
+     - FF range
+     - FF mean
+   * - behind the 109 gates
+     - 7,436
+     - 297.5 to 323.7
+     - 307.7
+     - 193.1 to 212.9
+     - 200.9
+   * - free
+     - 2,394
+     - 293.8 to 322.3
+     - 306.1
+     - 191.0 to 207.1
+     - 198.4
+
+On each rx_clk_N, 270 of the 386 flops sit behind six gates. Their late mean
+is at most 11.1 ps from that of the free flops at SS and 17.0 ps at FF, and
+the skew in the table above includes it.
+
+The clock report does not cover hclk, and scan_clk is timed only in the
+shift mode. The finish stage reports every functional clock under the
 layout constraints, without the SRAM clock pins. The two reports differ by
 a few ps. The finish report's means are about 4 ps lower at SS and 2.5 ps
-lower at FF, and its latest arrivals 2 to 4 ps later. For hclk it is the
-only source.
+lower at FF, and its latest arrivals 2 to 4 ps later than the clock report's
+latest flop. For hclk it is the only source.
 
-.. list-table:: Finish report, extracted parasitics (route-5)
+.. list-table:: Finish report, extracted parasitics (gated-7)
    :header-rows: 1
 
    * - clock
@@ -278,36 +319,36 @@ only source.
      - FF latest
      - FF skew
    * - core_clk
-     - 232.5
-     - 268.9
-     - 27.4
-     - 152.7
-     - 177.3
-     - 19.1
+     - 280.2
+     - 327.7
+     - 29.8
+     - 183.4
+     - 215.7
+     - 21.9
    * - rx_clk_0 to rx_clk_7
-     - 118.1 to 125.9
-     - 140.0 to 153.0
-     - 6.2 to 15.7
-     - 73.4 to 78.9
-     - 87.1 to 97.4
-     - 4.4 to 11.2
+     - 156.0 to 191.9
+     - 183.9 to 227.5
+     - 5.7 to 18.9
+     - 99.0 to 125.6
+     - 118.2 to 148.2
+     - 7.2 to 25.1
    * - hclk
-     - 159.2
-     - 185.6
-     - 4.8
-     - 104.6
-     - 123.8
-     - 6.2
+     - 182.7
+     - 212.6
+     - 14.6
+     - 119.7
+     - 140.9
+     - 15.4
 
 In the same report the registers on port paths stand close to the mean. The
-worst of the 660 on core_clk is 16.6 ps early at SS and 8.3 ps early at FF,
-against the 47.1 ps (5% of the period) that the specification allows. The lane
-clocks' port registers are within 8.1 ps of their mean and hclk's within
-2.8 ps.
+worst of the 660 on core_clk is 7.3 ps late at SS and 3.6 ps early at FF,
+against the 47.1 ps (5% of the period) that the specification allows. The
+lane clocks' port registers are within 8.7 ps of their mean at SS and
+11.3 ps at FF, and hclk's within 9.2 ps and 9.7 ps.
 
 scan_clk reaches every register through the ten clock muxes in the shift
-mode. Over the 13,972 registers its mean arrival is 285.5 ps at SS and
-190.2 ps at FF (signoff-3).
+mode, with scan_en holding every gate open. Its mean arrival over the
+13,972 registers is 342.1 ps at SS and 227.5 ps at FF (signoff-5).
 
 Port budgets
 ============
@@ -366,9 +407,9 @@ The budgets assume that the top's clock at the far register differs from
 the block's mean arrival by no more than the uncertainty in the table, and
 that both sides carry the same 5% on-chip variation (0.95 early, 1.05 late).
 The block was timed with every input driven by ``BUFx4_ASAP7_75t_R`` and
-every output loaded with 5 fF. The route-5 finish report meets every budget,
-with a worst setup slack of +28.0 ps at SS and a worst hold slack of
-+11.0 ps at FF over all paths.
+every output loaded with 5 fF. The gated-7 finish report meets every
+budget, with a worst setup slack of +18.2 ps at SS and a worst hold slack of
++5.5 ps at FF over all paths.
 
 core_rst_n, rx_rst_n_N and, in the functional mode, scan_in are taken as
 asynchronous inputs. Each is bounded to 700 ps from the pin to its
@@ -463,9 +504,9 @@ The drop figure assumes that every M9 strap is fed, so the top must join all
 45 straps. The block's share of the chip's drop budget is 3% of 0.63 V,
 18.9 mV on each of VDD and VSS, counted from these pins. The drop in the
 top's own grid up to the pins comes out of the chip's remaining budget. The
-static drop of route-5 is 1.89% on VDD (13.2 mV) and 0.98% on VSS (6.9 mV)
-at the typical corner's 0.7 V, with the block drawing 41.0 mW in the bench
-workload (signoff-3).
+static drop of gated-7 is 2.18% on VDD (15.3 mV) and 2.08% on VSS
+(14.6 mV) at the typical corner's 0.7 V, with the block drawing 29.6 mW in
+the bench workload (signoff-5).
 
 Routing over the block
 ======================
@@ -652,8 +693,9 @@ on each: a missing abstract, an abstract with a line it cannot read, an
 abstract with haddr[0] moved, and an SS view with the rising setup of
 pt_in[7] 10 ps late.
 
-On route-5's views the largest difference was 1.6 ps at SS and 1.0 ps at
-FF (the views' check on route-5).
+On gated-7's views the largest difference was 2.1 ps at SS and 1.1 ps at
+FF, both in the late clock-to-output of hrdata[21] (the views' check on
+gated-7).
 
 Estimates
 =========
@@ -680,17 +722,20 @@ What was run
 
    * - run
      - what it gives here
-   * - route-5 (``make finish`` from commit d648335)
+   * - gated-7 (``make finish THREADS=8`` from commit a397a73)
      - the pins, the layout and the finish report's clock arrivals and
        slack
-   * - checks on route-5 (``make checks``)
+   * - checks on gated-7 (``make checks``)
      - the clock report above and the Gray-bus report, whose worst pointer
-       path is 358.7 ps at SS and 166.6 ps at FF with a spread of at most
-       62.4 ps and 25.9 ps, against limits of 700 ps and 150 ps. The SLVT
+       path is 526.7 ps at SS and 241.6 ps at FF with a spread of at most
+       118.8 ps and 46.5 ps, against limits of 700 ps and 150 ps. The SLVT
        share, scan-shift and reset checks passed as well.
-   * - signoff-3 (the full sign-off run on route-5)
+   * - signoff-5 (the full sign-off run, ``make signoff THREADS=8
+       SIGNOFF_FLAGS=--record``, on a clean checkout of commit a397a73,
+       whose DEF and netlist are byte-identical to gated-7's)
      - the static IR drop, the block's power and scan_clk's mean arrival
-   * - the views' check on route-5 (``make handoff``)
+   * - the views' check on gated-7 (``make handoff THREADS=4`` in the same
+       clean checkout)
      - the largest difference between the timing models and the block
 
 No top level exists yet,

@@ -682,7 +682,7 @@ the chip's drop budget with the levels above it, so this 3% is the block's
 own share and counts from the block's supply pins. Each SRAM is charged its
 model's clock energy (gated on access, about 0.7 mW) plus 1.5 mW on top, so
 the grid over the SRAM row is sized for about 2.3 mW per macro. The whole
-block draws @@POWER@@ mW in the workload with clock gating (@@SIGNOFF@@), against 41.0 mW in release 1.0 (signoff-4).
+block draws 29.6 mW in the workload with clock gating (signoff-5), against 41.0 mW in release 1.0 (signoff-4).
 
 The grid has four levels:
 
@@ -719,7 +719,9 @@ halo, where j r L^2 / 2 applies. The grid-stage estimate on the placed
 design gave 0.76% on VDD and 0.51% on VSS, and 1.95% and 0.95% once routed
 (run grid-2 in the power-grid record). Sign-off measured 1.89% and 0.98% on
 the routed block (signoff-3), the worst point being such a rail end beside
-lane 7's SRAM.
+lane 7's SRAM. With clock gating (signoff-5) the block draws less but the
+drop reads 2.18% on VDD and 2.08% on VSS, the VSS worst point at a clock
+buffer under the SRAM row, still inside the 3%.
 
 The straps stay within the deck's widths. A stack's pads are as wide as the
 M7 strap, and M5 allows 480 nm, M6 and M7 640 nm, so 0.288 um serves. The
@@ -849,5 +851,5 @@ The reason is the sign-off power table of 1.0: of the 29.0 mW the cells drew
 in the workload, 11.0 mW was in flops that load under an enable through a
 feedback mux but take the clock on every edge. The function did not change,
 the testbench stayed as released in 1.0, and the outline stayed frozen.
-Synthesis went from 65,156 cells to 51,869, since every gated bank loses its
-feedback mux.
+Synthesis went from 65,156 cells to 51,861 (signoff-5), since every gated
+bank loses its feedback mux.

@@ -210,3 +210,153 @@ without the SRAMs (5,617.9 um2 for the eight).
      - 0 in 3 draws of 65 windows
      - 74,235
      - 10,760
+   * - tree-1
+     - 2026-12-21-clock-gating
+     - clock tree, 65 bank gates, one builder call
+     - +2.2 (placement)
+     - 0
+     - -172.9 (FF, stage report)
+     - n/a
+     - n/a
+     - 67,546
+     - 10,295
+   * - tree-2
+     - 2026-12-21-clock-gating
+     - clock tree, gates lifted by depth
+     - +6.4 (placement)
+     - 0
+     - -120.6 (FF, stage report)
+     - n/a
+     - n/a
+     - 66,232
+     - 10,185
+   * - tree-3
+     - 2026-12-21-clock-gating
+     - clock tree, gates lifted to the free mean
+     - +4.1 (placement)
+     - 0
+     - -131.1 (FF, stage report)
+     - n/a
+     - n/a
+     - 65,930
+     - 10,149
+   * - tree-4
+     - 2026-12-21-clock-gating
+     - clock tree, gated nets first, gates lifted
+     - +1.5 (placement)
+     - 0
+     - -169.6 (FF, stage report)
+     - n/a
+     - n/a
+     - 66,521
+     - 10,229
+   * - tree-5
+     - 2026-12-21-clock-gating
+     - clock tree, gated nets first
+     - +6.3 (placement)
+     - 0
+     - -146.4 (FF, stage report)
+     - n/a
+     - n/a
+     - 66,560
+     - 10,250
+   * - tree-1c
+     - 2026-12-21-clock-gating
+     - clock tree, builder may copy gates
+     - +3.7 (placement)
+     - 0
+     - -169.5 (FF, stage report)
+     - n/a
+     - n/a
+     - 67,521
+     - 10,294
+   * - tree-6
+     - 2026-12-21-clock-gating
+     - GDS, gated nets first, SRAM gates to the mean, taps padded
+     - +39.8 (extracted)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - router 0
+     - 67,882
+     - 10,323
+   * - gated-1
+     - 2026-12-21-clock-gating
+     - GDS, all 161 bank gates
+     - +30.5 (extracted)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - router 0
+     - 62,619
+     - 9,949
+   * - gated-2
+     - 2026-12-21-hold-cells
+     - GDS, route-stage hold only under 10 ps
+     - +26.4 (extracted)
+     - 0
+     - -11.2 (FF)
+     - 0
+     - router 0
+     - 60,889
+     - 9,848
+   * - gated-3
+     - 2026-12-21-hold-cells
+     - GDS, route-stage hold margin 20 ps
+     - +25.0 (extracted)
+     - 0
+     - -8.9 (FF)
+     - 0
+     - router 0
+     - 61,884
+     - 9,905
+   * - gated-4
+     - 2026-12-21-hold-cells
+     - GDS, spares, hold ECO on the extracted layout
+     - +12.8 (extracted); +36.5 (sign-off)
+     - 0
+     - +5.7 (FF); +9.0 (sign-off)
+     - 0
+     - router 0; sign-off electrical fails on two scan inputs
+     - 63,183
+     - 10,035
+   * - gated-5
+     - 2026-12-21-hold-cells
+     - GDS, clock-tree hold only under 15 ps
+     - +14.6 (extracted)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - router 0
+     - 63,169
+     - 10,033
+   * - hb-1
+     - 2026-12-21-hold-cells
+     - GDS, only HB1 and HB2 for hold
+     - +10.4 (extracted)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - router 0
+     - 65,266
+     - 10,127
+   * - gated-6
+     - 2026-12-21-release-1-1
+     - GDS, scan input buffers
+     - +18.2 (extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - router 0
+     - 62,934
+     - 10,029
+   * - gated-7
+     - 2026-12-21-release-1-1
+     - GDS, ECO moves flops off the grid's V1 cuts
+     - +18.2 (extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - router 0; V1 deck 13 markers to 0 on the whole die
+     - 62,934
+     - 10,029

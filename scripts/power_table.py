@@ -9,6 +9,7 @@ import sys
 from collections import defaultdict
 
 KINDS = [
+    ("spare cells", lambda name, cell: name.startswith("spare_")),
     ("flops", lambda name, cell: re.match(r"(DFF|SDF)", cell)),
     ("clock gates", lambda name, cell: cell.startswith("ICG")),
     ("clock buffers", lambda name, cell: re.match(r"(clkbuf|clock_)", name)),
@@ -17,6 +18,8 @@ KINDS = [
     ("fill and taps", lambda name, cell: re.match(r"(FILLER|TAPCELL|DECAP)", cell)),
     ("other logic", lambda name, cell: True),
 ]
+
+MARKDOWN = False
 
 UNITS = [
     (r"u_elastic_buffer_\d", "elastic_buffer"),
@@ -69,7 +72,7 @@ def read_run(folder):
                 kinds[kind] += milliwatts
                 counts[kind] += 1
                 break
-        if re.match(r"(DFF|SDF)", cell):
+        if re.match(r"(DFF|SDF)", cell) and not name.startswith("spare_"):
             unit = unit_of(name)
             flops[unit] += milliwatts
             flop_counts[unit] += 1
@@ -80,6 +83,10 @@ def read_run(folder):
 
 
 def table(title, header, rows):
+    if MARKDOWN:
+        lines = [f"{title}:", "", "| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
+        lines.extend("| " + " | ".join(row) + " |" for row in rows)
+        return "\n".join(lines) + "\n"
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
@@ -92,12 +99,18 @@ def main():
     parser.add_argument("before", help="sign-off run folder of the earlier release")
     parser.add_argument("after", help="sign-off run folder of the later release")
     parser.add_argument("--names", nargs=2, default=["before", "after"])
+    parser.add_argument("--markdown", action="store_true", help="tables in Markdown, not reStructuredText")
     args = parser.parse_args()
+    global MARKDOWN
+    MARKDOWN = args.markdown
     before = read_run(args.before)
     after = read_run(args.after)
     first, second = args.names
 
-    print(f".. Written by scripts/power_table.py from the sign-off power tables of {first} and {second}.\n")
+    if MARKDOWN:
+        print(f"<!-- Written by scripts/power_table.py from the sign-off power tables of {first} and {second}. -->\n")
+    else:
+        print(f".. Written by scripts/power_table.py from the sign-off power tables of {first} and {second}.\n")
     rows = []
     for kind in [kind for kind, _ in KINDS] + ["SRAM charge"]:
         rows.append([
