@@ -350,13 +350,13 @@ without the SRAMs (5,617.9 um2 for the eight).
      - router 0
      - 62,934
      - 10,029
-   * - gated-7
+   * - gated-7 (signoff-5, release-2)
      - 2026-12-21-release-1-1
-     - GDS, ECO moves flops off the grid's V1 cuts
-     - +18.2 (extracted)
+     - GDS, full sign-off from a clean checkout of a397a73
+     - +18.2 (extracted); +29.8 (sign-off)
      - 0
-     - +5.5 (FF)
+     - +5.5 (FF); +10.0 (FF, sign-off)
      - 0
-     - router 0; V1 deck 13 markers to 0 on the whole die
+     - 0 in 6 draws of 65 windows; V1 deck 13 markers to 0 on the whole die
      - 62,934
      - 10,029
