@@ -122,7 +122,7 @@ Flop power by unit, mW:
 | release | commit | design built from | sign-off runs | record |
 |---|---|---|---|---|
 | 1.0 | 969271f | a0100d0 | signoff-4, release-1 | `runs/2026-12-21-release-1.rst` |
-| 1.1 | the commit that adds this table's 1.1 row, tagged `v1.1` | a397a73 | signoff-5, release-2 | `runs/2026-12-21-release-1-1.rst` |
+| 1.1 | 4f788a3 (tag `v1.1`) | a397a73 | signoff-5, release-2 | `runs/2026-12-21-release-1-1.rst` |
 
 Release 1.1 was built from a clean checkout of a397a73 with an empty build
 folder: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (signoff-5, SIGNOFF
