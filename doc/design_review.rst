@@ -5,8 +5,9 @@ Design review
 The plan was read against the requirements before any design work, by
 working concrete cases through it: ordinary traffic, limits, errors and
 mode changes, and the budgets. A second reading of the same plan added rows
-DR-20 to DR-25, and the plan for clock gating throughout added DR-26 to
-DR-29. Each row gives the failing case, its severity, what the
+DR-20 to DR-25, the plan for clock gating throughout added DR-26 to
+DR-29, and the plan for the metal-only change of release 1.2 added DR-30 to
+DR-33. Each row gives the failing case, its severity, what the
 design does about it, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=...``). IDs are stable; later reviews add
 rows.
@@ -281,3 +282,43 @@ rows.
        with the gate beside the logic that forms them.
      - Sign-off slack (clock-gating checks) at SS; ``+test=workload`` and
        ``+test=groups`` on the unchanged testbench.
+   * - DR-30
+     - A first plan for 1.2 raised the loss-of-signal wait from 64 to 128
+       core cycles. A lane of a released pair whose clock pauses for 100 ns
+       (about 112 cycles without a pointer change) then raises nothing and
+       stays about 106 cycles behind its partner for good, since a running
+       group checks only rejoining lanes. The bench's start spread and
+       dwell checks fail. At 64 cycles 1.1 turns the same pause into a
+       realignment.
+     - high
+     - The loss-of-signal change was dropped; the wait stays at 1.1's 64
+       cycles without a pointer change, and the change is gates only
+       (``GROUP_MODE`` value 3 and the ID revision).
+     - Base bench's loss-of-signal cases unchanged; the case for mutant 110
+       (a lane of a running group whose clock stops) on the frozen design.
+   * - DR-31
+     - The own scan-shift and reset checks expect ID 0x4846_4D01, so both
+       would fail on the changed netlist.
+     - medium
+     - The test patch of eco1 changes the expected ID in the patched copies
+       of both benches.
+     - ``make checks-eco1`` on the changed layout.
+   * - DR-32
+     - A spare flop used for a new register has no scan input, so its logic
+       cannot be tested through the 32 chains, and it forces a clock-tree
+       exception.
+     - medium
+     - The change adds no flop; only spare gates are used.
+     - Sign-off frozen check with the clock tree kept and no exception;
+       scan shift through all 32 chains on the changed netlist.
+   * - DR-33
+     - The rebuilt base has no reference: a rebuild that drifted (another
+       tool build or thread count) would pass the frozen check while the
+       metal no longer fits the 1.1 base layers.
+     - medium
+     - SHA-256 digests of the 1.1 release build's finish DEF, GDS (dates
+       zeroed) and netlist are kept with the change and quoted in the 1.1
+       release record; the ECO stops when the rebuilt base differs.
+     - The base check in every eco1 build; ``make check-cases``
+       (``eco1_base_damaged``: one cell moved, the check stops).
+

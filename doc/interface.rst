@@ -197,8 +197,8 @@ bits 1 and 0 zero). Bits not listed read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4846_4D01
-     - block identifier
+     - 0x4846_4D02
+     - block identifier; the last byte is the metal revision (0x01 in releases 1.0 and 1.1, 0x02 from 1.2)
    * - 0x004
      - LANE_ENABLE
      - RW
@@ -208,7 +208,7 @@ bits 1 and 0 zero). Bits not listed read 0 and ignore writes.
      - GROUP_MODE
      - RW
      - 0
-     - [1:0] lanes 0 to 3, [3:2] lanes 4 to 7: 0 groups of one, 1 groups of two (0-1, 2-3), 2 one group of four, 3 as 0
+     - [1:0] lanes 0 to 3, [3:2] lanes 4 to 7: 0 groups of one, 1 groups of two (0-1, 2-3), 2 one group of four, 3 a pair (0-1) and two lanes alone (2, 3); releases 1.0 and 1.1 take 3 as 0
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -298,7 +298,10 @@ the stamps twice if it needs them together. The link relies on the core
 clock being faster than hclk, as specified.
 
 A write to LANE_ENABLE, GROUP_MODE or BUILDOUT_N reaches the core within
-6 hclk cycles of its data phase. A write of ones to STATUS_LO or STATUS_HI clears those
+6 hclk cycles of its data phase. A write that changes a radio's field of
+GROUP_MODE re-arms every lane of that radio, whatever its group before and
+after: a change between values 0 and 3 re-arms lanes 2 and 3 too, although
+each stands alone in both values. A write of ones to STATUS_LO or STATUS_HI clears those
 flags in the core in the same way; a read shortly after the clear may still
 show the flag until the copy is refreshed.
 

@@ -188,11 +188,34 @@ Group aligner
 -------------
 
 Each radio (lanes 0 to 3, lanes 4 to 7) is split into groups by its field of
-``GROUP_MODE``: groups of one, two (0-1 and 2-3) or four. The lanes of one
-group leave their hyperframe starts on the same core cycle, apart from
-arbitration. Only enabled lanes take part.
+``GROUP_MODE``. The lanes of one group leave their hyperframe starts on the
+same core cycle, apart from arbitration. Only enabled lanes take part.
 
-``group_aligner`` runs one state machine per group:
+.. list-table:: Groups of one radio, lanes 0 to 3 (lanes 4 to 7 alike)
+   :header-rows: 1
+
+   * - value
+     - groups
+     - use
+   * - 0
+     - 0, 1, 2, 3 alone
+     - four single-lane links
+   * - 1
+     - 0-1, 2-3
+     - two 2T2R radios
+   * - 2
+     - 0-1-2-3
+     - one 4T4R radio
+   * - 3
+     - 0-1, 2 alone, 3 alone
+     - one 2T2R radio and two single-lane links (from release 1.2)
+
+Release 1.1 and earlier treat value 3 as value 0.
+
+``group_aligner`` runs four state machines per radio. Machine N serves the
+group whose lowest lane is N, and a machine whose lane leads no group (machine 1
+in values 1 and 3, for example) stays armed and empty. Each group passes
+through three states:
 
 1. Armed. Each enabled lane follows its newest start. When every enabled
    lane of the group holds a start and at least two words (128 bits), the
@@ -238,8 +261,11 @@ release. A rejoining lane that holds only its start word is released as if
 it held two words with no phase, so its first word falls due when its second
 word is stored.
 
-A change of ``GROUP_MODE`` for a radio returns all its groups to armed.
-Enabling a lane in a running group makes it a rejoining lane.
+A change of ``GROUP_MODE`` for a radio returns all its groups to armed, so a
+change into or out of value 3 re-arms every lane of that radio, the single
+lanes included, even where a lane's group stays the same (lane 2 alone in
+values 0 and 3, for example). Enabling a lane in a running group makes it a
+rejoining lane.
 
 ODUflex mapper and scheduler
 ----------------------------
@@ -853,3 +879,30 @@ feedback mux but take the clock on every edge. The function did not change,
 the testbench stayed as released in 1.0, and the outline stayed frozen.
 Synthesis went from 65,156 cells to 51,861 (signoff-5), since every gated
 bank loses its feedback mux.
+
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - design built from
+   * - 1.0
+     - first signed-off layout
+     - a0100d0
+   * - 1.1
+     - clock gating throughout (RTL change after the freeze), new clock trees, spare cells
+     - a397a73
+   * - 1.2
+     - metal-only change eco1 on the 1.1 layout: ``GROUP_MODE`` value 3, ID 0x4846_4D02
+     - a397a73 with eco1
+
+Release 1.2 is a metal-only revision. The RTL, the scripts and the layout of
+1.1 stay as they are, and the change is a patch to a copy of the RTL with a
+script that rewires spare cells on the routed 1.1 database. Eight spare cells
+of the 702 take the change (two NAND2 and two NOR2 beside lane paths 2 and 5
+for the group decodes, and two NOR2, an inverter and an AO22 beside the
+register block for the ID); the details are in the integration notes.
+
