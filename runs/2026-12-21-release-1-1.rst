@@ -78,6 +78,25 @@ and built and signed off at a pinned thread count:
 DRC draws ``--seed 2`` to ``--seed 5`` ran on the working build's gated-7,
 each with its own ``--out``.
 
+The layout of this build is the base of every later metal-only change, so
+its digests are kept with the change (``eco/eco1/base.sha256``) and checked
+before anything is changed on a rebuilt base. The GDS writer stamps the
+time into the library and structure headers, so the GDS digest is taken
+with those dates set to zero (``eco/eco1/digest.py``); the working build's
+gated-7 gives the same three digests.
+
+.. list-table:: SHA-256 of the release build's finish layout
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``finish.def``
+     - ae81b32d4ef9392991e72b323dc9b3272f29e036fa5d8518103199b2f7be6a7f
+   * - ``hilo_fhm.gds``, dates zeroed
+     - f14cab20b0a529ae78e9a785ae1eb6b29f907757755b93653c3ab0214c6915af
+   * - ``finish.v``
+     - b30a62d87ca9c62907de6a8d1737c68ed5dcc224e2ff6de29d00c13dbb87f9d3
+
 signoff-5
 ---------
 
