@@ -239,9 +239,17 @@ checks-eco1: $(ECO1_LAYOUT)/finish.odb
 signoff-ci:
 	.ci/run
 
-# SIGNOFF_FLAGS takes --record, --out or --release for a run of record
+# SIGNOFF_FLAGS takes --record for a run of record. The base and eco1 are
+# signed off side by side, each with SIGNOFF_JOBS workers, and the own checks
+# run beside them once both layouts stand.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CONFIGS = hilo_fhm hilo_fhm_eco1
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+
 signoff: finish eco1
-	signoff run signoff/hilo_fhm.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/hilo_fhm_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) THREADS=$(THREADS) checks
-	$(MAKE) THREADS=$(THREADS) checks-eco1
+	$(MAKE) -j 4 THREADS=$(THREADS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks checks-eco1
+
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1; \
+	status=$$?; tail -3 $(BUILD)/signoff_$*.log; exit $$status

@@ -348,28 +348,69 @@ for radio in (0, 1):
                 value |= rows[row]
         return ([], lambda value=value: value)
 
-    def cost(choice):
+    # Each input reaches only some ends, so a trial is judged on those alone
+    wanted = patched.evaluate([patched.end_net(end) for end in ends], source)
+    wanted = {end: wanted[patched.end_net(end)] for end in ends}
+    end_of_net = {}
+    for end in ends:
+        end_of_net.setdefault(base.end_net(end), []).append(end)
+    reach = []
+    for inst, pin, net in pins:
+        found, seen = set(), set()
+        stack = [other for name, other in base.insts[inst][1].items()
+                 if other and base.direction(inst, name) == "output"]
+        if inst in base.registers or base.insts[inst][0].startswith("ICG"):
+            found.update(end for end in ends if end[1] == inst)
+            stack = []
+        while stack:
+            other = stack.pop()
+            if other in seen:
+                continue
+            seen.add(other)
+            found.update(end_of_net.get(other, []))
+            for load, load_pin in base.loads.get(other, []):
+                if load in base.registers or base.insts[load][0].startswith("ICG") or base.insts[load][0] not in cells:
+                    continue
+                stack.extend(out for name, out in base.insts[load][1].items()
+                             if out and base.direction(load, name) == "output")
+        reach.append(sorted(found))
+
+    def differing(choice, subset):
         extra, rewired = switched_by(choice, pins, tables, source_of)
-        found = with_rewires(rewired, lambda: mismatches(ends, source, extra))
-        return sum(bin(bits).count("1") for bits in found.values()), found
+        found = with_rewires(rewired, lambda: base.evaluate([base.end_net(end) for end in subset], source, extra))
+        return {end: found[base.end_net(end)] ^ wanted[end] for end in subset
+                if found[base.end_net(end)] != wanted[end]}
+
+    def trial(choice, changed):
+        subset = sorted({end for index in changed for end in reach[index]})
+        found = differing(choice ^ changed, subset)
+        score = best - sum(bin(left[end]).count("1") for end in subset if end in left) \
+            + sum(bin(bits).count("1") for bits in found.values())
+        merged = {end: bits for end, bits in left.items() if end not in subset}
+        merged.update(found)
+        return score, merged
 
     choice = set()
-    best, left = cost(choice)
+    left = differing(choice, ends)
+    best = sum(bin(bits).count("1") for bits in left.values())
     print(f"radio {radio}: {len(tables)} decode nets, {len(pins)} inputs that may switch, "
-          f"{len(ends)} ends, {len(left)} differ at the start")
+          f"{len(ends)} ends, {len(left)} differ at the start", flush=True)
     improved = True
     while improved and best:
         improved = False
         for index in range(len(pins)):
-            score, found = cost(choice ^ {index})
+            score, found = trial(choice, {index})
             if score < best:
                 choice, best, left, improved = choice ^ {index}, score, found, True
         if not improved and best:
             for first, second in itertools.combinations(range(len(pins)), 2):
-                score, found = cost(choice ^ {first, second})
+                score, found = trial(choice, {first, second})
                 if score < best:
                     choice, best, left, improved = choice ^ {first, second}, score, found, True
                     break
+    # The whole set once more, on every end
+    left = differing(choice, ends)
+    best = sum(bin(bits).count("1") for bits in left.values())
     if best:
         raise SystemExit(f"radio {radio}: {len(left)} ends still differ, first {sorted(left)[0]}")
 
