@@ -70,7 +70,7 @@ $(BUILD)/synth/hilo_fhm.v: $(STAMPS)/synth
 # Synthesis and layout of the base run at the 1.1 release build's eight threads,
 # since the metal-only change eco1 starts from that layout byte for byte.
 BASE_THREADS := 8
-$(BUILD)/synth/hilo_fhm.v $(LAYOUT)/%.odb: THREADS = $(BASE_THREADS)
+$(BUILD)/synth/hilo_fhm.v $(LAYOUT)/%.odb $(ECO1)/synth/hilo_fhm.v: THREADS = $(BASE_THREADS)
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT) SYNTH_NETLIST=$(BUILD)/synth/hilo_fhm.v FLOW_SDC=constraints/hilo_fhm_flow.sdc THREADS=$(THREADS)
 

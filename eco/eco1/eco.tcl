@@ -313,17 +313,26 @@ report_checks -scene slow -path_delay max -group_path_count 5 -format full_clock
 report_checks -scene fast -path_delay min -group_path_count 5 -format full_clock_expanded > $phys_dir/eco1_hold.rpt
 
 # Paths through the patch
+# A hold miss here would take a spare buffer on the miss's load pin; none has
+# come near one, so the script stops rather than guess.
+set misses 0
 foreach entry $used {
     lassign $entry spare net
     foreach scene {slow fast} side {max min} {
         set paths [find_timing_paths -through [get_pins [$spare getName]/*] -path_delay $side -scenes $scene]
         if {[llength $paths] > 0} {
-            report_line [format "  %-24s %s slack %.1f ps" [$spare getName] $scene \
-                [expr {[[lindex $paths 0] slack] * 1e12}]]
+            set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+            report_line [format "  %-24s %s %s slack %.1f ps" [$spare getName] $scene $side $slack]
+            if {$slack < 0} {
+                incr misses
+            }
         }
     }
 }
 close $report
+if {$misses > 0} {
+    error "$misses paths through the patch miss their timing, see $phys_dir/eco1_report.txt"
+}
 
 # GDS
 set gds_files [lmap vt {R L SL} {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]

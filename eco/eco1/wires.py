@@ -3,7 +3,8 @@
 #
 # Cells must keep master and place. Only the nets that the change touched may
 # differ in their wiring, and neither a clock net nor a Gray pointer net may
-# differ at all. The supply wiring must be the same. A layer counts as changed
+# differ at all. The router may also redo the access to another pin of a cell
+# whose input was moved; such a net is listed apart and allowed. The supply wiring must be the same. A layer counts as changed
 # when any wire, patch or via on it differs.
 #
 # Usage: wires.py BASE_DEF ECO_DEF TOUCHED_NETS REPORT
@@ -116,7 +117,15 @@ created = sorted(set(eco_nets) - set(base_nets))
 changed = sorted(name for name in set(base_nets) & set(eco_nets)
                  if base_nets[name]["shapes"] != eco_nets[name]["shapes"])
 rerouted = sorted(set(changed) | {name for name in created if eco_nets[name]["shapes"]})
+patched_cells = set()
+for name in set(base_nets) | set(eco_nets):
+    before = set(base_nets.get(name, {"pins": []})["pins"])
+    after = set(eco_nets.get(name, {"pins": []})["pins"])
+    patched_cells.update(inst for inst, pin in before ^ after)
 outside = [name for name in rerouted if name.replace("\\", "") not in touched]
+neighbours = [name for name in outside if name in base_nets and not eco_nets[name]["use"] == "CLOCK"
+              and any(inst in patched_cells for inst, pin in eco_nets[name]["pins"])]
+outside = [name for name in outside if name not in neighbours]
 if outside:
     faults.append(f"{len(outside)} nets the change did not touch were rerouted, first {outside[0]}")
 clocks = [name for name in changed if base_nets[name]["use"] == "CLOCK"]
@@ -158,6 +167,8 @@ with open(report_file, "w") as out:
     out.write(f"cells added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}\n")
     out.write(f"supply wiring {'unchanged' if base['SPECIALNETS'] == eco['SPECIALNETS'] else 'CHANGED'}\n")
     out.write(f"nets rerouted {len(rerouted)} ({len(created)} new), of {len(touched)} touched\n")
+    out.write(f"nets rerouted at a pin of a patched cell, not touched: {len(neighbours)}"
+              f"{' (' + ' '.join(neighbours) + ')' if neighbours else ''}\n")
     out.write(f"clock nets rerouted {len(clocks)}, Gray pointer nets rerouted {len(gray_changed)} of {len(gray)}\n")
     order = sorted(layers, key=lambda layer: (layer[1:], layer[0]))
     out.write("shapes changed by layer: " + ", ".join(f"{layer} {layers[layer]}" for layer in order) + "\n")
