@@ -294,23 +294,26 @@ rows.
      - The loss-of-signal change was dropped; the wait stays at 1.1's 64
        cycles without a pointer change, and the change is gates only
        (``GROUP_MODE`` value 3 and the ID revision).
-     - Base bench's loss-of-signal cases unchanged; the case for mutant 110
-       (a lane of a running group whose clock stops) on the frozen design.
+     - Base bench's loss-of-signal cases unchanged; the cases for mutants
+       109 and 110 (lanes that lose their signal while their group counts or
+       runs) on the frozen design, function-1 and signoff-6.
    * - DR-31
      - The own scan-shift and reset checks expect ID 0x4846_4D01, so both
        would fail on the changed netlist.
      - medium
      - The test patch of eco1 changes the expected ID in the patched copies
        of both benches.
-     - ``make checks-eco1`` on the changed layout.
+     - ``make checks-eco1`` on the changed layout (scan shift and reset
+       check pass, release build of a827959).
    * - DR-32
      - A spare flop used for a new register has no scan input, so its logic
        cannot be tested through the 32 chains, and it forces a clock-tree
        exception.
      - medium
      - The change adds no flop; only spare gates are used.
-     - Sign-off frozen check with the clock tree kept and no exception;
-       scan shift through all 32 chains on the changed netlist.
+     - Sign-off frozen check with the clock tree kept and no exception
+       (signoff-7, 11 of 11); scan shift through all 32 chains on the
+       changed netlist (``make checks-eco1``).
    * - DR-33
      - The rebuilt base has no reference: a rebuild that drifted (another
        tool build or thread count) would pass the frozen check while the
@@ -319,6 +322,7 @@ rows.
      - SHA-256 digests of the 1.1 release build's finish DEF, GDS (dates
        zeroed) and netlist are kept with the change and quoted in the 1.1
        release record; the ECO stops when the rebuilt base differs.
-     - The base check in every eco1 build; ``make check-cases``
-       (``eco1_base_damaged``: one cell moved, the check stops).
+     - The base check in every eco1 build (release build of a827959: all
+       three digests match); ``make check-cases`` (``eco1_base_damaged``:
+       one cell moved, the check stops).
 

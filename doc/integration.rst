@@ -12,8 +12,57 @@ M8 and M9, with M5 and M6 over the SRAMs.
 Every figure here comes from the layout of release 1.1, run gated-7, which
 ``make finish THREADS=8`` built from commit a397a73, or from the project's
 own checks on it (run "checks on gated-7"), unless a table names another
-run. What the ports carry is specified in the interface document, and how
-the block works in the specification.
+run. Release 1.2 changes that layout in the metal layers only, as the next
+section describes, and keeps every pin, clock arrival and budget below.
+What the ports carry is specified in the interface document, and how the
+block works in the specification.
+
+Revision 1.2
+============
+
+Release 1.2 is the 1.1 layout with the metal-only change eco1. It reads
+``ID`` 0x4846_4D02 (1.0 and 1.1 read 0x4846_4D01), and ``GROUP_MODE``
+value 3, which 1.1 treats as 0, pairs a radio's lanes 0 and 1 (4 and 5) and
+leaves lanes 2 and 3 (6 and 7) alone. Software that must tell the
+revisions apart reads ID. Changing a radio into or out of value 3 re-arms
+every lane of that radio, the single lanes included.
+
+The change rewires eight spare cells and 31 nets on V1 to V6 and M2 to M7.
+Cells, pins, the outline, the clock trees, the supply grid and M1, V7, M8,
+V8 and M9 are as in 1.1, so the top's floorplan, pin map, clock balancing
+and power connection stay as they are. The record of the change is
+``runs/2026-12-21-eco1.rst``.
+
+.. list-table:: Spare cells used by eco1
+   :header-rows: 1
+
+   * - group
+     - used
+     - left in the group
+   * - ``lane_path_2``, group 0
+     - NAND2 ``spare_lane_path_2_0``, NOR2 ``spare_lane_path_2_2``
+     - NAND2, NOR2, two INV, AO22, BUF, DFF
+   * - ``lane_path_5``, group 2
+     - NAND2 ``spare_lane_path_5_19``, NOR2 ``spare_lane_path_5_20``
+     - NAND2, NOR2, two INV, AO22, BUF, DFF
+   * - ``ahb_regs``, group 1
+     - NOR2 ``spare_ahb_regs_11`` and ``_12``, INV ``spare_ahb_regs_14``,
+       AO22 ``spare_ahb_regs_15``
+     - two NAND2, INV, BUF, DFF
+
+Every other group is untouched, so 694 of the 702 spares are free: 25 in
+lane path 2's three groups and in lane path 5's, 14 in ``ahb_regs``, and all
+of every other unit's groups.
+
+The views of 1.2 come from ``make handoff-eco1`` into
+``build/eco1/handoff``. The abstract and the constraints are the same files
+as 1.1's. The GDS, the netlist, the parasitics, both Liberty views and the
+Gray-bus report are new. Against the block's own timing of 1.1, the AHB
+read data's worst late clock-to-output rises by 2.3 ps at SS (to 1,307.9
+ps, at hrdata[21]) and 0.8 ps at FF, the worst hready setup falls by 0.5 ps
+at SS, and every other interface figure of the views' check is unchanged to
+0.1 ps. The views' check of 1.2 found its largest difference, 2.0 ps at SS
+and 1.1 ps at FF, in the same arc (release build of a827959).
 
 Pins
 ====

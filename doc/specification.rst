@@ -897,7 +897,7 @@ Revisions
      - a397a73
    * - 1.2
      - metal-only change eco1 on the 1.1 layout: ``GROUP_MODE`` value 3, ID 0x4846_4D02
-     - a397a73 with eco1
+     - a827959 (the layout of a397a73 with eco1)
 
 Release 1.2 is a metal-only revision. The RTL, the scripts and the layout of
 1.1 stay as they are, and the change is a patch to a copy of the RTL with a

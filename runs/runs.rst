@@ -360,3 +360,23 @@ without the SRAMs (5,617.9 um2 for the eight).
      - 0 in 6 draws of 65 windows; V1 deck 13 markers to 0 on the whole die
      - 62,934
      - 10,029
+   * - eco1-1 (signoff-7, release-3)
+     - 2026-12-21-eco1
+     - GDS, metal-only change eco1 on gated-7, clean checkout of a827959
+     - +8.9 (extracted); +27.4 (sign-off)
+     - 0
+     - +5.5 (FF); +10.0 (FF, sign-off)
+     - 0 (incremental route of 31 nets)
+     - 0 in the default draw; seed draws in the DRC record
+     - 62,934
+     - 10,029
+   * - gated-7 with the 1.2 testbench (signoff-6)
+     - 2026-12-21-bench-1-2
+     - sign-off of the rebuilt 1.1 layout, same build
+     - +18.2 (extracted); +29.8 (sign-off)
+     - 0
+     - +5.5 (FF); +10.0 (FF, sign-off)
+     - 0
+     - 0 in the default draw
+     - 62,934
+     - 10,029

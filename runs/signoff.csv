@@ -15,3 +15,19 @@ hilo_fhm,setup_slack_ns,0.029766
 hilo_fhm,synth_cells,51861
 hilo_fhm,timed_endpoints,58232
 hilo_fhm,wire_length_um,493758
+hilo_fhm_eco1,bench_lane_latency_cycles,46.18
+hilo_fhm_eco1,bench_monitor_error_cycles,0.484
+hilo_fhm_eco1,bench_odu_fill_permille,479
+hilo_fhm_eco1,cell_area_um2,10028.9
+hilo_fhm_eco1,core_area_um2,30104.3
+hilo_fhm_eco1,die_area_um2,31711.2
+hilo_fhm_eco1,excepted_endpoints,2802
+hilo_fhm_eco1,exceptions,18
+hilo_fhm_eco1,hold_slack_ns,0.010011
+hilo_fhm_eco1,max_delays_ns,0.7
+hilo_fhm_eco1,period_ns,0.941
+hilo_fhm_eco1,power_mw,29.5777
+hilo_fhm_eco1,setup_slack_ns,0.027386
+hilo_fhm_eco1,synth_cells,52072
+hilo_fhm_eco1,timed_endpoints,58232
+hilo_fhm_eco1,wire_length_um,493989
