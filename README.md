@@ -22,100 +22,111 @@ ends of the SRAM row), clock gates and buffers (black) and spare cells
 (magenta), with the SRAMs in pale blue. The right one shows the supply
 straps over the cells.
 
-**Status: signed off, release 1.1.** From a clean checkout of commit
-a397a73, `make signoff` gives SIGNOFF PASS (signoff-5), every own check
-passes, and the release run gives SIGNOFF PASS (release-2). Release 1.1
-gates every register bank of 16 flops or more, which brings the workload
-power from 41.0 mW to 29.6 mW, and adds spare cells. The outline is the
-one frozen for 1.0.
+**Status: signed off, release 1.2.** Release 1.2 is the 1.1 layout with
+the metal-only change eco1: `GROUP_MODE` value 3 (a radio's first two lanes
+as a pair, the other two alone) and ID 0x4846_4D02, made on eight spare
+cells in the metal layers alone. From a clean checkout of commit a827959,
+`make signoff` rebuilds 1.1 byte for byte, makes the change, and gives
+SIGNOFF PASS for the changed layout (`hilo_fhm_eco1`, signoff-7) and for
+the 1.1 layout with the new testbench (`hilo_fhm`, signoff-6); every own
+check passes on both, and the release run of the changed layout gives
+SIGNOFF PASS (release-3).
 
 ## Targets and results
 
-Every figure below comes from one build of commit a397a73 from a clean
-checkout with an empty build folder (`make signoff THREADS=8
-SIGNOFF_FLAGS=--record`, then `make handoff`): the layout gated-7, the
-sign-off run signoff-5 on it (both modes, SS and FF, extracted parasitics,
-5% OCV), the own checks on it (`make checks`) and the release run
-release-2. `runs/runs.rst` lists the runs and `runs/` holds a record of
-each.
+Every figure below comes from one build of commit a827959 from a clean
+checkout with an empty build folder (`make signoff THREADS=8 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record`, then `make handoff-eco1`): the changed layout
+eco1-1, the sign-off run signoff-7 on it (both modes, SS and FF, extracted
+parasitics, 5% OCV), the own checks on it (`make checks-eco1`) and the
+release run release-3. `runs/runs.rst` lists the runs and `runs/` holds a
+record of each.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core_clk setup at SS (941 ps, 30 ps uncertainty), both modes | slack >= 0 | +29.8 ps (func), +228.4 ps (shift) | signoff-5 |
-| hold at FF (8 ps uncertainty), both modes | slack >= 0 | +10.0 ps (shift), +13.1 ps (func) | signoff-5 |
-| rx_clk, hclk and scan_clk (120 ps uncertainty), setup and hold | slack >= 0 | met, slack check 48 of 48 | signoff-5 |
-| clock-gate enables at SS | slack >= 0 | met; worst +73.3 ps at SS (lane 7 store's take), hold +73.2 ps at FF | signoff-5; own timing of gated-7 (func SDC, finish SPEF) |
-| port budgets: lanes 1,630 ps, ODU 420 ps, pass-through 520 ps, AHB 1,800 ps | as written | all constrained and met (sdc 32 of 32, constrained 19 of 19) | signoff-5 |
-| core_clk insertion and skew, SS | 350 ps, 80 ps | 339.4 ps, 50.4 ps (SRAM clock pins included; flops alone 29.9 ps) | checks on gated-7 |
-| core_clk insertion and skew, FF | 350 ps, 80 ps | 214.7 ps, 29.3 ps | checks on gated-7 |
-| each rx_clk insertion and skew, SS | 350 ps, 80 ps | at most 224.3 ps, 18.9 ps | checks on gated-7 |
-| each rx_clk insertion and skew, FF | 350 ps, 80 ps | at most 146.1 ps, 25.1 ps | checks on gated-7 |
-| port registers from the mean core_clk arrival | 47 ps | at most 7.3 ps at SS, 3.6 ps at FF, 0 of 660 over | checks on gated-7 |
-| Gray pointer bit path, every lane | under 700 ps | 526.7 ps at SS, 241.6 ps at FF | Gray-bus report on gated-7 |
-| Gray pointer arrival spread at the synchronizer | under 150 ps | 118.8 ps at SS, 46.5 ps at FF | Gray-bus report on gated-7 |
-| lane pins to first ODU bits, zero build-out | at most 56 core cycles | 46.18 | signoff-5 bench |
-| delay monitor against the bench's dwell | within 1 core cycle | 0.484 | signoff-5 bench |
-| ODU output fill, eight full-rate lanes | 475 to 483 per mille | 479 | signoff-5 bench |
-| workload power | at most 36.9 mW | 29.6 mW (41.0 mW in 1.0) | signoff-5 |
-| SLVT share of cells | at most 25% | 2.64% (1,659 of 62,934) | checks on gated-7 |
-| static IR drop per rail | 3% | VDD 2.18%, VSS 2.08% (typical corner, 29.6 mW, 1.5 mW per SRAM on top) | signoff-5 |
-| DRC, kit deck | no class beyond a stock block's | 0 judged markers in six draws of 65 windows, 190 of the 325 windows in all | signoff-5 and `--seed` runs |
-| LVS | clean | pass | signoff-5 |
-| die area (frozen outline) | at most 31,712 um2 | 31,711 um2 (248.832 x 127.440 um) | signoff-5 |
-| cells | planned 50,000, corrected to about 66,000 | 51,861 synthesized, 62,934 routed | signoff-5 |
-| clock gates | every bank of 16 flops or more | 161 bank gates and 8 SRAM gates, 10,620 of 13,972 flops gated | checks on gated-7 |
-| spare cells | about 1% | 702 in 78 groups, 1.1% of the routed cells | checks on gated-7 |
-| scan | 32 chains of one domain, none over about 700 | 32, longest 469; shift passes through all | checks on gated-7 |
-| four-state reset check | no control output unknown | pass | checks on gated-7 |
-| coverage | every line and branch or a listed reason | 100% of lines and branches, 4 points excluded with reasons | signoff-5 |
-| mutants | at least 85% (all), 70% (control) | 93.3% (28 of 30), 80% (16 of 20, 2 more proved equivalent) | signoff-5 |
-| timing models against the block | within 3 ps | largest difference 2.1 ps at SS, 1.1 ps at FF | views' check on gated-7 |
-| elastic buffer order, fill and Gray steps | proved | k-induction passes at depths 6 and 12, 17 fault tasks fail | `make formal` on a397a73 |
+| core_clk setup at SS (941 ps, 30 ps uncertainty), both modes | slack >= 0 | +27.4 ps (func, from `group_mode[1]` through the new decode), +228.4 ps (shift) | signoff-7 |
+| hold at FF (8 ps uncertainty), both modes | slack >= 0 | +10.0 ps (shift), +13.1 ps (func) | signoff-7 |
+| rx_clk, hclk and scan_clk (120 ps uncertainty), setup and hold | slack >= 0 | met, slack check 48 of 48 | signoff-7 |
+| port budgets: lanes 1,630 ps, ODU 420 ps, pass-through 520 ps, AHB 1,800 ps | as written | all constrained and met (sdc 32 of 32, constrained 19 of 19) | signoff-7 |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 339.5 ps, 50.4 ps (SRAM clock pins included) | checks-eco1 |
+| core_clk insertion and skew, FF | 350 ps, 80 ps | 214.7 ps, 29.3 ps | checks-eco1 |
+| each rx_clk insertion and skew, SS | 350 ps, 80 ps | at most 224.3 ps, 18.9 ps | checks-eco1 |
+| each rx_clk insertion and skew, FF | 350 ps, 80 ps | at most 146.1 ps, 25.1 ps | checks-eco1 |
+| port registers from the mean core_clk arrival | 47 ps | at most 7.3 ps at SS, 3.6 ps at FF, 0 of 660 over | checks-eco1 |
+| Gray pointer bit path, every lane | under 700 ps | 526.7 ps at SS, 241.6 ps at FF | checks-eco1 (Gray-bus report) |
+| Gray pointer arrival spread at the synchronizer | under 150 ps | 118.8 ps at SS, 46.5 ps at FF | checks-eco1 (Gray-bus report) |
+| lane pins to first ODU bits, zero build-out | at most 56 core cycles | 46.18 | signoff-7 bench |
+| delay monitor against the bench's dwell | within 1 core cycle | 0.484 | signoff-7 bench |
+| ODU output fill, eight full-rate lanes | 475 to 483 per mille | 479 | signoff-7 bench |
+| workload power | at most 36.9 mW | 29.58 mW (29.58 mW in 1.1, 40.97 mW in 1.0) | signoff-7 |
+| SLVT share of cells | at most 25% | 2.64% (1,659 of 62,934) | checks-eco1 |
+| static IR drop per rail | 3% | VDD 2.18%, VSS 2.08% (typical corner, 1.5 mW per SRAM on top) | signoff-7 |
+| DRC, kit deck | no class beyond a stock block's | 0 judged markers in the default draw and in eight `--seed` draws, 210 of the 325 windows judged | signoff-7 and `--seed` runs |
+| LVS | clean | pass | signoff-7 |
+| die area (frozen outline) | at most 31,712 um2 | 31,711 um2 (248.832 x 127.440 um) | signoff-7 |
+| cells added, removed, moved, resized by the change | 0 each | 0, 0, 0, 0; frozen check 11 of 11 | signoff-7 |
+| cells | planned 50,000, corrected to about 66,000 | 52,072 synthesized (patched RTL), 62,934 routed | signoff-7 |
+| spare cells | about 1% | 702 in 78 groups, 8 used by eco1, 694 free | eco1-1 |
+| scan | 32 chains of one domain, none over about 700 | 32, longest 469; shift passes through all | checks-eco1 |
+| four-state reset check | no control output unknown | pass | checks-eco1 |
+| coverage (patched RTL) | every line and branch or a listed reason | 100% of 846 lines and 356 branches, 3 points excluded with reasons | signoff-7 |
+| mutants (patched RTL) | at least 85% (all), 70% (control) | 93.3% (28 of 30), 95% (19 of 20, 2 more proved equivalent) | signoff-7 |
+| timing models against the block | within 3 ps | largest difference 2.0 ps at SS, 1.1 ps at FF (late clock-to-output of hrdata[21]) | views' check on eco1-1 |
+| elastic buffer order, fill and Gray steps | proved | k-induction passes at depths 6 and 12, 17 fault tasks fail | `make formal-eco1` on a827959 |
 
-## Power, 1.0 and 1.1
+The 1.1 layout with the new testbench (signoff-6, same build) passes every
+check as well (28 passed): setup +29.8 ps at SS and hold +10.0 ps at FF as
+in 1.1, the same bench, power and IR figures, and mutants 28 of 30 and 19
+of 20, the new cases catching 109, 110 and 112.
+
+## Release 1.2: the change eco1
+
+The RTL, the scripts and the layout of 1.1 stay frozen. `eco/eco1/` holds
+the change: a patch to the RTL (`rtl.patch`), a patch to the testbench,
+the model and the own scan and reset checks' expected ID (`test.patch`),
+the patch plan, the ECO script and the base's digests. make applies the
+patches to a copy under `build/eco1/src`, synthesizes the patched RTL for
+equivalence, rebuilds the 1.1 layout at eight threads and stops unless its
+DEF, GDS and netlist match the 1.1 release build's SHA-256 digests.
+
+The plan (`eco/eco1/plan.py`) finds every gate input that reads a function
+of a radio's two mode bits and chooses, with a solver and counterexamples,
+which of them must read another function at value 3. It proves the result
+equal to the patched synthesis on all 4,388 ends downstream, under every
+mode value. The ECO script (`eco/eco1/eco.tcl`) then works on the routed
+1.1 database: it takes the spares of the nearest groups, moves the loads,
+routes only the touched nets and times both corners.
+
+| | eco1 |
+|---|---|
+| function | `GROUP_MODE` value 3 on both radios (16 and 11 inputs moved), ID bits 0 and 1 |
+| spares used | lane path 2: NAND2, NOR2; lane path 5: NAND2, NOR2; AHB registers: two NOR2, INV, AO22 |
+| spares left | 694 of 702 (per group in the integration notes) |
+| cells added, removed, moved, resized | 0, 0, 0, 0 |
+| nets rerouted | 31: 30 touched (8 of them new) and one at a neighbouring pin of a patched cell |
+| clock and Gray pointer nets rerouted | 0 and 0 of 36 |
+| layers changed | V1 to V6, M2 to M7 |
+| layers unchanged | M1, V7, M8, V8, M9, and the supply wiring |
+
+<img src="runs/2026-12-21-eco1-nets.png" width="60%" alt="The 31 nets that eco1 rerouted, over the die outline and the SRAM row">
+
+The picture shows the 31 nets that eco1 rerouted: radio 0's decode beside
+lane path 2 (left), radio 1's beside lane path 5 (middle), and the ID patch
+between the register block and the AHB pins on the east edge.
+`runs/2026-12-21-eco1.rst` records the plan and the change, and
+`runs/2026-12-21-bench-1-2.rst` the testbench's new cases and how the
+patched testbench fails on 1.1 (in the value-3 pairs' release and start
+checks, not only in the ID read).
+
+## Power
 
 The sign-off power run of each release, on the same workload (the
-testbench's workload run, typical corner, 1.5 mW charged to each SRAM on top
-of its model). Gating takes 9.3 mW off the flops and 2.0 mW off the clock
-buffers, which now clock most banks only on a load; the 169 gates draw
-0.24 mW. `runs/2026-12-21-power-tables.rst` holds the same tables.
-
-<!-- Written by scripts/power_table.py from the sign-off power tables of 1.0 (signoff-4) and 1.1 (signoff-5). -->
-
-Workload power by kind of cell, mW:
-
-| kind | 1.0 (signoff-4) | 1.1 (signoff-5) | change | cells |
-|---|---|---|---|---|
-| spare cells | 0.00 | 0.00 | +0.00 | 0 / 780 |
-| flops | 14.64 | 5.35 | -9.29 | 13,972 / 13,972 |
-| clock gates | 0.02 | 0.24 | +0.23 | 8 / 169 |
-| clock buffers | 7.04 | 5.06 | -1.98 | 686 / 1,480 |
-| hold buffers | 0.25 | 0.39 | +0.14 | 4,041 / 4,989 |
-| SRAM models | 2.47 | 2.47 | +0.00 | 8 / 8 |
-| fill and taps | 0.00 | 0.00 | +0.00 | 461,055 / 483,237 |
-| other logic | 4.56 | 4.07 | -0.49 | 55,528 / 41,544 |
-| SRAM charge | 12.00 | 12.00 | -0.00 |  |
-| total | 40.97 | 29.58 | -11.39 |  |
-
-Flop power by unit, mW:
-
-| unit | 1.0 (signoff-4) | 1.1 (signoff-5) | change | flops |
-|---|---|---|---|---|
-| lane_store | 3.12 | 0.64 | -2.48 | 2,400 / 2,400 |
-| oduflex_mapper | 2.25 | 0.54 | -1.70 | 1,768 / 1,768 |
-| elastic_buffer | 1.68 | 0.95 | -0.72 | 2,936 / 2,936 |
-| delay_monitor | 1.53 | 0.59 | -0.93 | 1,208 / 1,208 |
-| gearbox | 1.40 | 0.23 | -1.17 | 1,096 / 1,096 |
-| pass_through | 1.21 | 1.24 | +0.03 | 528 / 528 |
-| core_registers | 1.07 | 0.04 | -1.03 | 850 / 850 |
-| transcoder | 1.07 | 0.20 | -0.87 | 840 / 840 |
-| lane_rx | 0.40 | 0.41 | +0.00 | 824 / 824 |
-| ahb_regs | 0.31 | 0.04 | -0.27 | 1,046 / 1,046 |
-| odu_scheduler | 0.24 | 0.23 | -0.00 | 156 / 156 |
-| group_aligner | 0.18 | 0.02 | -0.15 | 140 / 140 |
-| core_path | 0.11 | 0.11 | +0.00 | 84 / 84 |
-| top | 0.06 | 0.06 | +0.00 | 80 / 80 |
-| lane_path | 0.02 | 0.02 | +0.00 | 16 / 16 |
+testbench's workload run, typical corner, 1.5 mW charged to each SRAM on
+top of its model): 40.97 mW in 1.0 (signoff-4), 29.58 mW in 1.1 (signoff-5)
+and 29.58 mW in 1.2 (signoff-7). The eight spare gates that eco1 uses add
+nothing measurable. Clock gating in 1.1 took 9.3 mW off the flops and
+2.0 mW off the clock buffers; `runs/2026-12-21-power-tables.rst` holds the
+tables by kind of cell and by unit, written by `scripts/power_table.py`.
 
 ## Releases
 
@@ -123,26 +134,26 @@ Flop power by unit, mW:
 |---|---|---|---|---|
 | 1.0 | 969271f | a0100d0 | signoff-4, release-1 | `runs/2026-12-21-release-1.rst` |
 | 1.1 | 4f788a3 (tag `v1.1`) | a397a73 | signoff-5, release-2 | `runs/2026-12-21-release-1-1.rst` |
+| 1.2 | the commit tagged `v1.2` | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
 
-Release 1.1 was built from a clean checkout of a397a73 with an empty build
-folder: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (signoff-5, SIGNOFF
-PASS with 28 checks passed, figures in `runs/signoff.csv`, then `make
-checks`), `make handoff THREADS=4` and `make check-cases THREADS=4` once the
-layout stood, and `signoff run signoff/hilo_fhm.toml --release -j 6` with
-its own `--out` (release-2, SIGNOFF PASS with 29 checks passed, the 18 recorded figures held). Release-2 started while
-signoff-5 finished its two clock audits, with nothing else beside it.
-Later commits change documents and records only.
+Release 1.2 was built from a clone of this repository made with an empty
+build folder. The 1.1 base was built in it at 0a2d779, whose base
+sources are those of a827959; the clone was then brought to a827959 and
+`make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` run there
+(signoff-6 and signoff-7 side by side, then `make checks` and `make
+checks-eco1`), followed by `make handoff-eco1 THREADS=4`, `make handoff
+THREADS=4`, `make check-cases THREADS=4`, and `signoff run
+signoff/hilo_fhm_eco1.toml --release -j 8` with its own `--out` and nothing
+else beside it (release-3), then `make formal-eco1 THREADS=2`. Later
+commits change documents and records only.
 
 A tag does not travel with the landed branch, so this table names each
-release's commit. Release 1.0 builds from its own commit:
-
-    git checkout a0100d0
-    make handoff THREADS=6
-
-Its sign-off run of record (signoff-4) used `make signoff THREADS=6`. Run
-today, the sign-off command's lock check would compare that commit with the
-limits of 1.1 (which add the power goal) and fail there, so 1.0's verdict is
-the one in its record.
+release's commit. Release 1.1 builds from its own commit with `git checkout
+a397a73` and `make signoff THREADS=8`, and release 1.0 with `git checkout
+a0100d0` and `make handoff THREADS=6`. Run today, the sign-off command's
+lock check compares an old commit with the current locked limits and
+sources (1.2 adds the ECO configuration's limits and unlocks the
+testbench), so each old release's verdict is the one in its record.
 
 ## Hand-off views
 
@@ -171,18 +182,22 @@ The test command, which CI runs on every landing:
 
     .ci/run
 
-It runs the sign-off command's source and bench checks, the flow through
-placement, the equivalence check of the placed netlist against the RTL, the
-sign-off command's early checks on the placed design, and the floorplan and
-scan rules check.
+It runs the sign-off command's source and bench checks, applies the
+patches of eco1 to a copy and runs the lock, design and bench checks of
+`hilo_fhm_eco1` on it, then the flow through placement, the equivalence
+check of the placed netlist against the RTL, the sign-off command's early
+checks on the placed design, and the floorplan and scan rules check.
 
 | target | what it does |
 |---|---|
-| `make signoff` | synthesis to GDS from a clean checkout, the whole sign-off run (`SIGNOFF_FLAGS=--record` records it in `runs/signoff.csv`), then `make checks` |
+| `make signoff` | synthesis to GDS of 1.1 at eight threads, the change eco1 on it, both sign-off runs side by side (`SIGNOFF_FLAGS=--record` records them in `runs/signoff.csv`), then `make checks` and `make checks-eco1` |
+| `make eco1` | the patched copy, its synthesis, the patch plan and the changed layout in `build/eco1`, after the base's digest check |
+| `make checks-eco1`, `make formal-eco1` | the own checks and the elastic buffer's proof on the changed layout and the patched copy |
+| `make handoff-eco1` | the hand-off views of the changed layout in `build/eco1/handoff`, and their check |
 | `make checks` | own checks: clock insertion and skew (gated and free sinks apart, port registers against the mean), Gray-bus report, SLVT share, scan shift through all 32 chains with the spares named, four-state reset check |
-| `make handoff` | the hand-off views and their check |
+| `make handoff` | the hand-off views of the 1.1 layout and their check |
 | `make formal` | proof of the elastic buffer at depths 6 and 12, and its fault cases |
-| `make check-cases` | each own check and the views' check on a damaged input, where it must fail |
+| `make check-cases` | each own check, the views' check and the ECO's base check on a damaged input, where it must fail |
 | `make sim` | the RTL testbench's default run |
 
 Stages (`make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`,
@@ -206,7 +221,8 @@ on the machine, with the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `tools/` | everything that names the four team tools |
 | `scripts/` | own checks: floorplan and scan rules, clock insertion and skew, Gray-bus report, SLVT share, hand-off views; the power table of two sign-off runs |
 | `tests/` | scan-shift and reset simulations, the elastic buffer's proof, damaged inputs for each own check |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/eco1/` | the metal-only change of 1.2: RTL and test patches, patch plan, ECO script, base digests, wire comparison |
+| `signoff/` | sign-off configurations (`hilo_fhm`, `hilo_fhm_eco1`) and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -214,8 +230,10 @@ on the machine, with the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
 Nothing that sign-off or the own checks judge is open. These points stand:
 
-- Mutants drawn on the 1.1 RTL against the testbench as released in 1.0,
-  which stays unchanged: 93.3% (28 of 30), 80% (16 of 20, 2 more proved equivalent). Six survive.
+- Mutants, drawn on the frozen RTL (signoff-6) and on the patched RTL
+  (signoff-7) alike: 93.3% (28 of 30) and 95% (19 of 20, 2 more proved
+  equivalent, 2 set aside by the sign-off command's rule for changes to a
+  RAM's idle pins, unused reads or word order). Three survive.
   - 12: entry 3 of lane 0's elastic buffer is clocked on the falling edge of
     rx_clk_0. The entry then takes the same word half an rx cycle early,
     and the core reads it several core cycles after it is written, so
@@ -224,35 +242,49 @@ Nothing that sign-off or the own checks judge is open. These points stand:
   - 27: a hyperframe start restarts lane 1's store in the cycle in which
     the lane is also cleared. The clear still wins for the pointers and
     counts, and the FIFO word it loads is rewritten before the mapper can
-    take it, so no output can differ. The same mutant survived in 1.0.
+    take it, so no output can differ.
   - 113: lane 1's gearbox takes blocks between gaining sync and its first
     start block. The store drops those words, since the lane holds no start,
     and the next start block sets the word boundary as before, so no output
     can differ.
-  - 109: lane 5's group keeps counting its build-out when the lane loses its
-    start during the count, and releases the lane without a start. The
-    testbench never takes a lone lane out of sync while its build-out
-    counts. Stopping rx_clk_5 for 150 ns during the count exposes it.
-  - 110: lane 6 stays active while its elastic buffer reports loss of
-    signal. The testbench stops only the clocks of lanes 0, 3 and 7, so lane
-    6 never loses its signal. Stopping rx_clk_6 for 300 ns exposes it (lane
-    6's words leave 353 cycles late).
-  - 112: the write-through into lane 5's prefetch FIFO is off, so its words
-    come through the SRAM up to two cycles later. The testbench checks
-    latency and dwell only against bounds, with room to spare, so a
-    cycle-exact comparison of output timing with the model would be needed.
-  The last three are weaknesses of the testbench, which is locked for this
-  release; they are listed rather than mended.
+  Survivors 109, 110 and 112 of 1.1 are now caught by the new cases.
+- The cycle-by-cycle output check lets a payload word go one cycle early
+  when it directly follows a word that arbitration held back, because the
+  specification's pacing rule allows both readings (12 words in the
+  workload run). Value 3 on radio 1 gets only a short stretch of traffic in
+  the groups run, and a single lane's signal loss in value 3 is tried on
+  radio 0 only.
+- On the frozen RTL the coverage exclusion of the group state machine's
+  fourth code also matches the mode decode's default arm, which value 0
+  reaches, because the sign-off command matches the text against the code
+  of a line and both arms read `default: begin`. It cannot be narrowed
+  without changing the frozen RTL. In the patched RTL the decode has
+  explicit arms, and the exclusion matches the state machine's arm alone.
+- The patch plan (`eco/eco1/plan.py`) takes about 16 minutes. Its first
+  form chose inputs on random states only and passed 4,096 of them, but not
+  the sign-off equivalence check; the plan is now proved.
+- One net that the change did not touch, `_09314_`, was rerouted by the
+  router at a neighbouring pin of a patched cell. The wire comparison lists
+  it apart.
+- The DRC deck judges a sample of the die's windows, weighted toward those
+  with much signal wiring. On the changed layout signoff-7 and eight draws
+  judged 210 of the 325 windows, every one clean. The other 115 were not
+  run through the deck, six of them with rerouted wiring of eco1 (the ID
+  nets along the north-east and two address nets at c16r11); with the 1.1
+  draws on the unchanged windows, 107 windows have never been judged on
+  either layout (`runs/2026-12-21-drc-windows-eco1.rst`).
+- VSS drop rose from 0.98% (1.0) to 2.08% (1.1 and 1.2): five clock
+  buffers of channel 0's south tap sit on rail ends about 5 um from the
+  first VSS stack. A column of stacks at such row ends is proposed for the
+  next base revision (`runs/2026-12-21-ir-vss.rst`); the base is frozen.
 - The clock muxes synthesize to an AO222-type gate with the functional clock
   on two inputs; its early and late arcs differ by 30 to 36 ps.
-- The pass-through inputs carry three hold cells each (about 260 ps at SS),
-  which set the worst setup path. The hold check behind them is real and the
-  constraints are the specification's (see the hold-cell record).
+- The pass-through inputs carry three hold cells each (about 260 ps at SS).
+  The hold check behind them is real and the constraints are the
+  specification's (see the hold-cell record).
 - The kit has no layout for `fakeram_256x64`, so the GDS holds that cell
   empty; paths through the SRAM are timed from its typical view with 10%
   derates, and its power and the IR drop are estimates.
-- The DRC deck judges a sample of the die's windows. On the 1.1 layout
-  signoff-5 and five more draws (`--seed 2` to `--seed 6`) judged 190 of the 325 windows between them, every one clean; the other 135 were not run through the deck. A first draw with `--seed 2` on gated-6 had found three V1 markers beside the grid, which the ECO stage now finds and clears on the whole die (see the release record).
 - The abstract leaves M8 open between the block's M8 straps and M9 beside
   the supply pins, so the level above must keep its signals off M8 and M9
   over the block, as the integration notes say.
