@@ -134,7 +134,7 @@ tables by kind of cell and by unit, written by `scripts/power_table.py`.
 |---|---|---|---|---|
 | 1.0 | 969271f | a0100d0 | signoff-4, release-1 | `runs/2026-12-21-release-1.rst` |
 | 1.1 | 4f788a3 (tag `v1.1`) | a397a73 | signoff-5, release-2 | `runs/2026-12-21-release-1-1.rst` |
-| 1.2 | the commit tagged `v1.2` | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
+| 1.2 | 07b4f7b (tag `v1.2`) | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
 
 Release 1.2 was built from a clone of this repository made with an empty
 build folder. The 1.1 base was built in it at 0a2d779, whose base
