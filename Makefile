@@ -3,9 +3,6 @@
 BUILD := build
 STAMPS := $(BUILD)/stamps
 LAYOUT := $(BUILD)/layout
-ECO1 := $(BUILD)/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_LAYOUT := $(ECO1)/layout
 
 include tools/tools.mk
 
@@ -67,10 +64,10 @@ $(BUILD)/synth/hilo_fhm.v: $(STAMPS)/synth
 
 # Layout stages
 # Each stage script reads the previous database from LAYOUT_DIR and saves its own there.
-# Synthesis and layout of the base run at the 1.1 release build's eight threads,
-# since the metal-only change eco1 starts from that layout byte for byte.
-BASE_THREADS := 8
-$(BUILD)/synth/hilo_fhm.v $(LAYOUT)/%.odb $(ECO1)/synth/hilo_fhm.v: THREADS = $(BASE_THREADS)
+# Synthesis and layout run at a pinned eight threads, so that a build repeats
+# byte for byte and a later metal-only change can start from a release layout.
+LAYOUT_THREADS := 8
+$(BUILD)/synth/hilo_fhm.v $(LAYOUT)/%.odb: THREADS = $(LAYOUT_THREADS)
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT) SYNTH_NETLIST=$(BUILD)/synth/hilo_fhm.v FLOW_SDC=constraints/hilo_fhm_flow.sdc THREADS=$(THREADS)
 
@@ -98,13 +95,10 @@ VIEW_CHECKS = layout slow fast
 VIEW_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DIR=$(VIEW_LAYOUT) CHECK_DEF=$(VIEW_LAYOUT)/finish.def \
 	CHECK_SPEF=$(VIEW_LAYOUT)/finish.spef THREADS=$(THREADS)
 
-.PHONY: handoff-eco1 handoff-views handoff-check $(addprefix handoff-check-,$(VIEW_CHECKS))
+.PHONY: handoff-views handoff-check $(addprefix handoff-check-,$(VIEW_CHECKS))
 
 handoff: $(LAYOUT)/finish.odb
 	$(MAKE) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR) handoff-views
-
-handoff-eco1: $(ECO1_LAYOUT)/finish.odb
-	$(MAKE) THREADS=$(THREADS) VIEW_LAYOUT=$(ECO1_LAYOUT) HANDOFF_DIR=$(ECO1)/handoff handoff-views
 
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR)/constraints
@@ -160,96 +154,17 @@ check-cases: $(LAYOUT)/place.odb
 	tests/cases/slvt_share_bad/run.sh
 	tests/cases/clock_skew_bad/run.sh
 	tests/cases/gray_bus_bad/run.sh
-	tests/cases/eco1_base_damaged/run.sh
 	HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) sh -c 'tests/cases/views_pin_moved/run.sh && tests/cases/views_arc_off/run.sh'
-
-# Metal-only change eco1
-# A patched copy of the sources under build/, its synthesis, a patch plan from
-# the base's routed netlist, and the change made on the base's routed database
-# once the base has been shown to be release 1.1.
-ECO1_COPIED = design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/scan/* tests/reset/* tests/formal/* scripts/* tools/*)
-
-$(STAMPS)/eco1_src: eco/eco1/rtl.patch eco/eco1/test.patch eco/eco1/design.py $(ECO1_COPIED) FORCE
-	$(content_stamp)
-
-ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
-$(ECO1_RTL_FILES): $(ECO1)/design.json ;
-
-$(STAMPS)/eco1_synth: $(ECO1)/design.json $(ECO1_RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
-	$(content_stamp)
-
-$(STAMPS)/eco1_plan: eco/eco1/plan.py $(LAYOUT)/finish.v $(ECO1)/synth/hilo_fhm.v FORCE
-	$(content_stamp)
-
-$(STAMPS)/eco1_layout: eco/eco1/eco.tcl eco/eco1/wires.py eco/eco1/digest.py eco/eco1/base.sha256 $(LAYOUT_SHARED) \
-		$(CONSTRAINTS) $(LAYOUT)/finish.odb $(ECO1)/plan.tsv FORCE
-	$(content_stamp)
-
-.PHONY: eco1-src eco1 checks-eco1 formal-eco1
-eco1-src: $(ECO1)/design.json
-eco1: $(ECO1_LAYOUT)/finish.odb
-
-$(ECO1)/design.json: $(STAMPS)/eco1_src
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	tar cf - $(ECO1_COPIED) | tar xf - -C $(ECO1_SRC)
-	cd $(ECO1_SRC) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/eco1/rtl.patch
-	cd $(ECO1_SRC) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/eco1/test.patch
-	python3 eco/eco1/design.py $(ECO1_SRC) $@
-
-$(ECO1)/synth/hilo_fhm.v: $(STAMPS)/eco1_synth
-	@mkdir -p $(dir $@)
-	$(SYNTH) $(ECO1)/synth constraints/hilo_fhm_func.sdc $(ECO1_RTL_FILES) \
-		> $(ECO1)/synth/synth.log 2>&1 || { tail -20 $(ECO1)/synth/synth.log; exit 1; }
-
-$(ECO1)/plan.tsv: $(STAMPS)/eco1_plan
-	python3 eco/eco1/plan.py $(LAYOUT)/finish.v $(ECO1)/synth/hilo_fhm.v $@.new > $(ECO1)/plan.log
-	mv $@.new $@
-	tail -1 $(ECO1)/plan.log
-
-# The base must be release 1.1 before anything is changed on it
-$(ECO1_LAYOUT)/finish.odb: $(STAMPS)/eco1_layout
-	@mkdir -p $(ECO1_LAYOUT)
-	python3 eco/eco1/digest.py check eco/eco1/base.sha256 $(LAYOUT)/finish.def $(LAYOUT)/hilo_fhm.gds $(LAYOUT)/finish.v
-	LAYOUT_DIR=$(ECO1_LAYOUT) BASE_DB=$(LAYOUT)/finish.odb BASE_SPEF=$(LAYOUT)/finish.spef ECO_PLAN=$(ECO1)/plan.tsv \
-		V1_DECK=$(LAYOUT)/v1_rules.drc FLOW_SDC=constraints/hilo_fhm_flow.sdc THREADS=$(THREADS) \
-		$(PNR) -log $(ECO1_LAYOUT)/eco1.log eco/eco1/eco.tcl
-	cp $(LAYOUT)/scan_chains.tsv $(ECO1_LAYOUT)/
-	python3 eco/eco1/wires.py $(LAYOUT)/finish.def $(ECO1_LAYOUT)/finish.def $(ECO1_LAYOUT)/eco1_nets.txt $(ECO1_LAYOUT)/eco1_wires.txt
-
-# Proof of the elastic buffer on the patched copy
-formal-eco1: $(ECO1)/design.json
-	cd $(ECO1_SRC)/tests/formal && sby -f -j $(THREADS) --prefix $(CURDIR)/$(ECO1)/formal/elastic_buffer elastic_buffer.sby
-
-# Own checks on the changed layout, with the patched copies of the scan and reset benches
-ECO1_CHECK_ENV = CHECK_DEF=$(ECO1_LAYOUT)/finish.def CHECK_SPEF=$(ECO1_LAYOUT)/finish.spef CHECK_NETLIST=$(ECO1_LAYOUT)/finish.v \
-	REPORT_DIR=$(ECO1)/reports THREADS=$(THREADS)
-
-checks-eco1: $(ECO1_LAYOUT)/finish.odb
-	@mkdir -p $(ECO1)/reports
-	$(ECO1_CHECK_ENV) $(OPENROAD) scripts/clock_report.tcl
-	$(ECO1_CHECK_ENV) $(OPENROAD) scripts/gray_bus_report.tcl
-	$(ECO1_CHECK_ENV) $(OPENROAD) scripts/slvt_share.tcl
-	NETLIST=$(CURDIR)/$(ECO1_LAYOUT)/finish.v CHAINS=$(CURDIR)/$(LAYOUT)/scan_chains.tsv WORK=$(CURDIR)/$(ECO1)/scan \
-		THREADS=$(THREADS) $(ECO1_SRC)/tests/scan/run.sh
-	NETLIST=$(CURDIR)/$(ECO1_LAYOUT)/finish.v CHAINS=$(CURDIR)/$(LAYOUT)/scan_chains.tsv WORK=$(CURDIR)/$(ECO1)/reset \
-		$(ECO1_SRC)/tests/reset/run.sh
 
 # Sign-off
 signoff-ci:
 	.ci/run
 
-# SIGNOFF_FLAGS takes --record for a run of record. The base and eco1 are
-# signed off side by side, each with SIGNOFF_JOBS workers, and the own checks
-# run beside them once both layouts stand.
+# SIGNOFF_FLAGS takes --record for a run of record; SIGNOFF_JOBS sets its
+# workers. The own checks run once sign-off has ended.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CONFIGS = hilo_fhm hilo_fhm_eco1
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
-
-signoff: finish eco1
-	$(MAKE) -j 4 THREADS=$(THREADS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks checks-eco1
-
-$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1; \
-	status=$$?; tail -3 $(BUILD)/signoff_$*.log; exit $$status
+signoff: finish
+	signoff run signoff/hilo_fhm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_hilo_fhm.log 2>&1; \
+	status=$$?; tail -3 $(BUILD)/signoff_hilo_fhm.log; exit $$status
+	$(MAKE) THREADS=$(THREADS) checks

@@ -6,11 +6,14 @@ The plan was read against the requirements before any design work, by
 working concrete cases through it: ordinary traffic, limits, errors and
 mode changes, and the budgets. A second reading of the same plan added rows
 DR-20 to DR-25, the plan for clock gating throughout added DR-26 to
-DR-29, and the plan for the metal-only change of release 1.2 added DR-30 to
-DR-33. Each row gives the failing case, its severity, what the
-design does about it, and the test or run that covers it. Bench runs are
-named by their plusargs (``+test=...``). IDs are stable; later reviews add
-rows.
+DR-29, the plan for the metal-only change of release 1.2 added DR-30 to
+DR-33, and the plan for release 2.0, which takes that change into the RTL
+and rebuilds the layout, added DR-34 to DR-36. Each row gives the failing
+case, its severity, what the design does about it, and the test or run that
+covers it. Bench runs are named by their plusargs (``+test=...``). IDs are
+stable; later reviews add rows. The ``eco1`` make targets, configuration and
+damaged case that rows DR-31 to DR-33 name were removed after release 1.2,
+and their runs are those of 1.2's release build of a827959.
 
 .. list-table::
    :header-rows: 1
@@ -303,17 +306,18 @@ rows.
      - medium
      - The test patch of eco1 changes the expected ID in the patched copies
        of both benches.
-     - ``make checks-eco1`` on the changed layout (scan shift and reset
-       check pass, release build of a827959).
+     - ``make checks-eco1`` on the changed layout in release 1.2's build of
+       a827959 (scan shift and reset check pass).
    * - DR-32
      - A spare flop used for a new register has no scan input, so its logic
        cannot be tested through the 32 chains, and it forces a clock-tree
        exception.
      - medium
      - The change adds no flop; only spare gates are used.
-     - Sign-off frozen check with the clock tree kept and no exception
-       (signoff-7, 11 of 11); scan shift through all 32 chains on the
-       changed netlist (``make checks-eco1``).
+     - In release 1.2's build of a827959: the frozen check of the eco1
+       configuration with the clock tree kept and no exception (signoff-7,
+       11 of 11), and scan shift through all 32 chains on the changed
+       netlist (``make checks-eco1``).
    * - DR-33
      - The rebuilt base has no reference: a rebuild that drifted (another
        tool build or thread count) would pass the frozen check while the
@@ -322,7 +326,46 @@ rows.
      - SHA-256 digests of the 1.1 release build's finish DEF, GDS (dates
        zeroed) and netlist are kept with the change and quoted in the 1.1
        release record; the ECO stops when the rebuilt base differs.
-     - The base check in every eco1 build (release build of a827959: all
-       three digests match); ``make check-cases`` (``eco1_base_damaged``:
-       one cell moved, the check stops).
-
+     - In release 1.2's build of a827959: the base check (all three digests
+       match) and ``make check-cases`` (``eco1_base_damaged``: one cell
+       moved, the check stops).
+   * - DR-34
+     - Folding 1.2 into the main sources breaks CI in three ways: the lock
+       check still holds the 1.1 RTL, flow and constraints, the patch step
+       runs on files that already hold the change, and the eco1 limits go
+       while they are still locked. The testbench, which must stay as 1.2
+       released it, is not locked at all.
+     - high
+     - The locked set no longer holds the RTL, the flow, the constraints or
+       the eco1 limits. It holds the locked limits of ``hilo_fhm``, 1.2's
+       released testbench and model, and a testbench pending list of one
+       row. One landing folds the change into the RTL and removes eco1's
+       folder, configuration, make targets, CI step and damaged case. The
+       README says that 1.2 builds from its own commit, and that its lock
+       check fails there today against the moved locked set.
+     - CI on that landing (lock, design and bench of ``hilo_fhm`` on the
+       folded RTL); the README's release table.
+   * - DR-35
+     - The power goal works against the margin goals. It would take
+       1.48 mW off 1.1's 29.58 mW, but 14.47 mW of that is SRAM, the flops'
+       share is fixed, and the hold buffers (0.39 mW) and clock gates
+       (0.24 mW) hold little (signoff-5's table by kind of cell). A lower
+       insertion delay wants a stronger trunk, and more setup margin wants
+       larger or faster cells.
+     - high
+     - No new locked power goal. 2.0 holds power at or below 1.1's
+       29.6 mW. A trial at global route sets the budget by kind of cell,
+       and the figure it shows becomes 2.0's goal in its configuration.
+     - Power tables by kind of cell from the trial and from the release
+       build (not yet run).
+   * - DR-36
+     - A lower insertion delay breaks the drop-in promise. The integration
+       notes have the level above balance core_clk to the block's mean
+       arrival (283.7 ps at SS), and in 2.0 that arrival moves 15 to 20 ps
+       earlier.
+     - medium
+     - 2.0 is pin-compatible with 1.1, not timing-identical. The
+       integration notes and the timing models give the new arrivals, and
+       the level above re-times with 2.0's views.
+     - The integration notes' clock table and the views' check on the 2.0
+       layout (not yet run).

@@ -14,6 +14,8 @@ Every figure here comes from the layout of release 1.1, run gated-7, which
 own checks on it (run "checks on gated-7"), unless a table names another
 run. Release 1.2 changes that layout in the metal layers only, as the next
 section describes, and keeps every pin, clock arrival and budget below.
+Release 2.0 rebuilds the layout from all layers and keeps the pins and
+outline, but not the clock arrivals (see Revision 2.0).
 What the ports carry is specified in the interface document, and how the
 block works in the specification.
 
@@ -23,7 +25,7 @@ Revision 1.2
 Release 1.2 is the 1.1 layout with the metal-only change eco1. It reads
 ``ID`` 0x4846_4D02 (1.0 and 1.1 read 0x4846_4D01), and ``GROUP_MODE``
 value 3, which 1.1 treats as 0, pairs a radio's lanes 0 and 1 (4 and 5) and
-leaves lanes 2 and 3 (6 and 7) alone. Software that must tell the
+leaves lanes 2 and 3 (6 and 7) alone. Software that must tell the function
 revisions apart reads ID. Changing a radio into or out of value 3 re-arms
 every lane of that radio, the single lanes included.
 
@@ -54,8 +56,9 @@ Every other group is untouched, so 694 of the 702 spares are free: 25 in
 lane path 2's three groups and in lane path 5's, 14 in ``ahb_regs``, and all
 of every other unit's groups.
 
-The views of 1.2 come from ``make handoff-eco1`` into
-``build/eco1/handoff``. The abstract and the constraints are the same files
+The views of 1.2 come from its own commit, a827959, where ``make
+handoff-eco1`` writes them into ``build/eco1/handoff``. Later commits no
+longer have that target. The abstract and the constraints are the same files
 as 1.1's. The GDS, the netlist, the parasitics, both Liberty views and the
 Gray-bus report are new. Against the block's own timing of 1.1, the AHB
 read data's worst late clock-to-output rises by 2.3 ps at SS (to 1,307.9
@@ -63,6 +66,22 @@ ps, at hrdata[21]) and 0.8 ps at FF, the worst hready setup falls by 0.5 ps
 at SS, and every other interface figure of the views' check is unchanged to
 0.1 ps. The views' check of 1.2 found its largest difference, 2.0 ps at SS
 and 1.1 ps at FF, in the same arc (release build of a827959).
+
+Revision 2.0
+============
+
+Release 2.0 has the function of 1.2 in its RTL and a layout rebuilt from all
+layers. It is pin-compatible with 1.1 and 1.2, with the same pins in the
+same order on the same outline, so the top's floorplan stays as it is.
+
+It is not timing-identical. 2.0 aims at a lower core_clk insertion delay,
+so core_clk reaches the block's registers earlier than the mean of the
+clock table below, and the top must re-time with 2.0's views rather than
+keep 1.1's balancing. The clock table will give 2.0's arrivals once its
+layout is built.
+
+ID stays 0x4846_4D02, because it names the function, which is 1.2's. The
+chip's own revision register tells the mask sets apart.
 
 Pins
 ====

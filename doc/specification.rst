@@ -898,6 +898,9 @@ Revisions
    * - 1.2
      - metal-only change eco1 on the 1.1 layout: ``GROUP_MODE`` value 3, ID 0x4846_4D02
      - a827959 (the layout of a397a73 with eco1)
+   * - 2.0
+     - function of 1.2 unchanged (``GROUP_MODE`` value 3, ID 0x4846_4D02), new layout from all layers
+     - not yet built
 
 Release 1.2 is a metal-only revision. The RTL, the scripts and the layout of
 1.1 stay as they are, and the change is a patch to a copy of the RTL with a
@@ -905,4 +908,9 @@ script that rewires spare cells on the routed 1.1 database. Eight spare cells
 of the 702 take the change (two NAND2 and two NOR2 beside lane paths 2 and 5
 for the group decodes, and two NOR2, an inverter and an AO22 beside the
 register block for the ID); the details are in the integration notes.
+
+From release 2.0 on, the change of 1.2 is in the RTL itself, and make no
+longer patches a copy. The layout of 2.0 is rebuilt from all layers, with the
+outline and pins of 1.1, and the testbench and model stay as 1.2 released
+them.
 

@@ -22,10 +22,13 @@ ends of the SRAM row), clock gates and buffers (black) and spare cells
 (magenta), with the SRAMs in pale blue. The right one shows the supply
 straps over the cells.
 
-**Status: signed off, release 1.2.** Release 1.2 is the 1.1 layout with
-the metal-only change eco1: `GROUP_MODE` value 3 (a radio's first two lanes
-as a pair, the other two alone) and ID 0x4846_4D02, made on eight spare
-cells in the metal layers alone. From a clean checkout of commit a827959,
+**Status: release 2.0 being built, not signed off; release 1.2 signed off
+at a827959.** The main branch now holds the function of 1.2 in its RTL:
+`GROUP_MODE` value 3 (a radio's first two lanes as a pair, the other two
+alone) and ID 0x4846_4D02. Release 2.0 rebuilds the layout from all layers
+on that RTL, and no layout or sign-off run of it exists yet. The figures
+below are those of release 1.2, the 1.1 layout with the metal-only change
+eco1 made on eight spare cells. From a clean checkout of commit a827959,
 `make signoff` rebuilds 1.1 byte for byte, makes the change, and gives
 SIGNOFF PASS for the changed layout (`hilo_fhm_eco1`, signoff-7) and for
 the 1.1 layout with the new testbench (`hilo_fhm`, signoff-6); every own
@@ -35,12 +38,12 @@ SIGNOFF PASS (release-3).
 ## Targets and results
 
 Every figure below comes from one build of commit a827959 from a clean
-checkout with an empty build folder (`make signoff THREADS=8 SIGNOFF_JOBS=7
-SIGNOFF_FLAGS=--record`, then `make handoff-eco1`): the changed layout
-eco1-1, the sign-off run signoff-7 on it (both modes, SS and FF, extracted
-parasitics, 5% OCV), the own checks on it (`make checks-eco1`) and the
-release run release-3. `runs/runs.rst` lists the runs and `runs/` holds a
-record of each.
+checkout with an empty build folder (`make signoff THREADS=8
+SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`, then `make handoff-eco1`, as that
+commit's Makefile has them): the changed layout eco1-1, the sign-off run
+signoff-7 on it (both modes, SS and FF, extracted parasitics, 5% OCV), the
+own checks on it (`make checks-eco1`) and the release run release-3.
+`runs/runs.rst` lists the runs and `runs/` holds a record of each.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -81,21 +84,18 @@ of 20, the new cases catching 109, 110 and 112.
 
 ## Release 1.2: the change eco1
 
-The RTL, the scripts and the layout of 1.1 stay frozen. `eco/eco1/` holds
-the change: a patch to the RTL (`rtl.patch`), a patch to the testbench,
-the model and the own scan and reset checks' expected ID (`test.patch`),
-the patch plan, the ECO script and the base's digests. make applies the
-patches to a copy under `build/eco1/src`, synthesizes the patched RTL for
-equivalence, rebuilds the 1.1 layout at eight threads and stops unless its
-DEF, GDS and netlist match the 1.1 release build's SHA-256 digests.
-
-The plan (`eco/eco1/plan.py`) finds every gate input that reads a function
-of a radio's two mode bits and chooses, with a solver and counterexamples,
-which of them must read another function at value 3. It proves the result
-equal to the patched synthesis on all 4,388 ends downstream, under every
-mode value. The ECO script (`eco/eco1/eco.tcl`) then works on the routed
-1.1 database: it takes the spares of the nearest groups, moves the loads,
-routes only the touched nets and times both corners.
+Release 1.2 was built from a827959. There the RTL, the scripts and the
+layout of 1.1 stayed frozen, and `eco/eco1/` held the change: patches to
+the RTL and to the testbench, the model and the scan and reset checks'
+expected ID, the patch plan, the ECO script and the base's digests. make
+applied the patches to a copy, rebuilt the 1.1 layout at eight threads and
+stopped unless its DEF, GDS and netlist matched the 1.1 release build's
+SHA-256 digests. The plan found every gate input that reads a function of a
+radio's two mode bits, chose with a solver which must change at value 3,
+and was proved equal to the patched synthesis on all 4,388 ends downstream.
+The ECO script then rewired spares on the routed 1.1 database and routed
+only the touched nets. From 2.0 on the change is in the RTL, and
+`eco/eco1/`, its configuration and its make targets are gone.
 
 | | eco1 |
 |---|---|
@@ -135,6 +135,7 @@ tables by kind of cell and by unit, written by `scripts/power_table.py`.
 | 1.0 | 969271f | a0100d0 | signoff-4, release-1 | `runs/2026-12-21-release-1.rst` |
 | 1.1 | 4f788a3 (tag `v1.1`) | a397a73 | signoff-5, release-2 | `runs/2026-12-21-release-1-1.rst` |
 | 1.2 | 07b4f7b (tag `v1.2`) | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
+| 2.0 | not yet released | not yet built | none yet | none yet |
 
 Release 1.2 was built from a clone of this repository made with an empty
 build folder. The 1.1 base was built in it at 0a2d779, whose base
@@ -144,16 +145,19 @@ sources are those of a827959; the clone was then brought to a827959 and
 checks-eco1`), followed by `make handoff-eco1 THREADS=4`, `make handoff
 THREADS=4`, `make check-cases THREADS=4`, and `signoff run
 signoff/hilo_fhm_eco1.toml --release -j 8` with its own `--out` and nothing
-else beside it (release-3), then `make formal-eco1 THREADS=2`. Later
-commits change documents and records only.
+else beside it (release-3), then `make formal-eco1 THREADS=2`. The commits
+after it changed documents and records only, until the change of 1.2 was
+taken into the RTL for 2.0.
 
 A tag does not travel with the landed branch, so this table names each
-release's commit. Release 1.1 builds from its own commit with `git checkout
+release's commit. Release 1.2 builds from its own commit with `git checkout
+a827959` and `make signoff THREADS=8`, release 1.1 with `git checkout
 a397a73` and `make signoff THREADS=8`, and release 1.0 with `git checkout
-a0100d0` and `make handoff THREADS=6`. Run today, the sign-off command's
-lock check compares an old commit with the current locked limits and
-sources (1.2 adds the ECO configuration's limits and unlocks the
-testbench), so each old release's verdict is the one in its record.
+a0100d0` and `make handoff THREADS=6`. Run at those commits today, the
+sign-off command's lock check fails, because it compares each old commit
+with the current locked set (the locked limits, and the locked testbench
+and model as 1.2 released them), which has moved since. Each release's
+verdict is therefore the one in its record.
 
 ## Hand-off views
 
@@ -182,27 +186,27 @@ The test command, which CI runs on every landing:
 
     .ci/run
 
-It runs the sign-off command's source and bench checks, applies the
-patches of eco1 to a copy and runs the lock, design and bench checks of
-`hilo_fhm_eco1` on it, then the flow through placement, the equivalence
-check of the placed netlist against the RTL, the sign-off command's early
-checks on the placed design, and the floorplan and scan rules check.
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks of `hilo_fhm` on the RTL, which holds the change of 1.2, then the
+flow through global placement, the equivalence check of the placed netlist
+against the RTL, the sign-off command's early checks on the placed design,
+and the floorplan and scan rules check. `make signoff-ci` runs the same.
 
 | target | what it does |
 |---|---|
-| `make signoff` | synthesis to GDS of 1.1 at eight threads, the change eco1 on it, both sign-off runs side by side (`SIGNOFF_FLAGS=--record` records them in `runs/signoff.csv`), then `make checks` and `make checks-eco1` |
-| `make eco1` | the patched copy, its synthesis, the patch plan and the changed layout in `build/eco1`, after the base's digest check |
-| `make checks-eco1`, `make formal-eco1` | the own checks and the elastic buffer's proof on the changed layout and the patched copy |
-| `make handoff-eco1` | the hand-off views of the changed layout in `build/eco1/handoff`, and their check |
+| `make signoff` | synthesis to GDS, one sign-off run of `hilo_fhm` with `SIGNOFF_JOBS` workers (`SIGNOFF_FLAGS=--record` records it in `runs/signoff.csv`, log in `build/signoff_hilo_fhm.log`), then `make checks` |
 | `make checks` | own checks: clock insertion and skew (gated and free sinks apart, port registers against the mean), Gray-bus report, SLVT share, scan shift through all 32 chains with the spares named, four-state reset check |
-| `make handoff` | the hand-off views of the 1.1 layout and their check |
+| `make handoff` | the hand-off views of the layout and their check |
 | `make formal` | proof of the elastic buffer at depths 6 and 12, and its fault cases |
-| `make check-cases` | each own check, the views' check and the ECO's base check on a damaged input, where it must fail |
+| `make check-cases` | each own check and the views' check on a damaged input, where it must fail |
+| `make equiv` | equivalence of the placed netlist with the RTL |
 | `make sim` | the RTL testbench's default run |
 
 Stages (`make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`,
-`finish`) redo themselves when the content of their inputs changes. `build/`
-may be a link to a scratch folder.
+`finish`) redo themselves when the content of their inputs changes.
+Synthesis and layout run at eight threads whatever `THREADS` says
+(`LAYOUT_THREADS`), so that a build repeats byte for byte. `build/` may be
+a link to a scratch folder.
 
 Required tools: the installed sign-off command `signoff`, which is the
 project's sign-off; the synthesis, place-and-route, simulation and
@@ -221,14 +225,14 @@ on the machine, with the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `tools/` | everything that names the four team tools |
 | `scripts/` | own checks: floorplan and scan rules, clock insertion and skew, Gray-bus report, SLVT share, hand-off views; the power table of two sign-off runs |
 | `tests/` | scan-shift and reset simulations, the elastic buffer's proof, damaged inputs for each own check |
-| `eco/eco1/` | the metal-only change of 1.2: RTL and test patches, patch plan, ECO script, base digests, wire comparison |
-| `signoff/` | sign-off configurations (`hilo_fhm`, `hilo_fhm_eco1`) and the locked limits |
+| `signoff/` | the sign-off configuration `hilo_fhm` and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items and notes
 
-Nothing that sign-off or the own checks judge is open. These points stand:
+For release 1.2 nothing that sign-off or the own checks judge is open.
+These points stand:
 
 - Mutants, drawn on the frozen RTL (signoff-6) and on the patched RTL
   (signoff-7) alike: 93.3% (28 of 30) and 95% (19 of 20, 2 more proved
@@ -258,11 +262,13 @@ Nothing that sign-off or the own checks judge is open. These points stand:
   fourth code also matches the mode decode's default arm, which value 0
   reaches, because the sign-off command matches the text against the code
   of a line and both arms read `default: begin`. It cannot be narrowed
-  without changing the frozen RTL. In the patched RTL the decode has
-  explicit arms, and the exclusion matches the state machine's arm alone.
-- The patch plan (`eco/eco1/plan.py`) takes about 16 minutes. Its first
-  form chose inputs on random states only and passed 4,096 of them, but not
-  the sign-off equivalence check; the plan is now proved.
+  without changing the frozen RTL. In the patched RTL, which is now the
+  RTL of main, the decode has explicit arms, and the exclusion matches the
+  state machine's arm alone.
+- The patch plan of 1.2 (`eco/eco1/plan.py` at a827959) took about 16
+  minutes. Its first form chose inputs on random states only and passed
+  4,096 of them, but not the sign-off equivalence check; the plan that
+  built 1.2 was proved.
 - One net that the change did not touch, `_09314_`, was rerouted by the
   router at a neighbouring pin of a patched cell. The wire comparison lists
   it apart.
@@ -276,7 +282,8 @@ Nothing that sign-off or the own checks judge is open. These points stand:
 - VSS drop rose from 0.98% (1.0) to 2.08% (1.1 and 1.2): five clock
   buffers of channel 0's south tap sit on rail ends about 5 um from the
   first VSS stack. A column of stacks at such row ends is proposed for the
-  next base revision (`runs/2026-12-21-ir-vss.rst`); the base is frozen.
+  next base revision (`runs/2026-12-21-ir-vss.rst`); 1.2 keeps the 1.1
+  grid.
 - The clock muxes synthesize to an AO222-type gate with the functional clock
   on two inputs; its early and late arcs differ by 30 to 36 ps.
 - The pass-through inputs carry three hold cells each (about 260 ps at SS).
