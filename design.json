@@ -137,6 +137,7 @@
     "files": [
       "sim/fakeram_256x64.sv",
       "sim/ICGx1_ASAP7_75t_R.sv",
+      "sim/AO22x2_ASAP7_75t_R.sv",
       "model/hilo_fhm_model.sv",
       "tb/hilo_fhm_tb_pkg.sv",
       "tb/hilo_fhm_lane_source.sv",
