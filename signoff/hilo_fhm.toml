@@ -4,10 +4,14 @@ design = "design.json"
 # The clock audit alone took over half an hour at this size
 patience = 3
 
+# A trial layout is judged from its own build folder with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/hilo_fhm.v"
-def = "build/layout/finish.def"
-gds = "build/layout/hilo_fhm.gds"
+synth = "$build/synth/hilo_fhm.v"
+def = "$build/layout/finish.def"
+gds = "$build/layout/hilo_fhm.gds"
 
 # Modes, functional first
 [[mode]]
@@ -90,11 +94,6 @@ modes = ["shift"]
 reason = "resets are held inactive by the tester while scan_clk shifts every chain"
 
 # Coverage
-[[coverage.exclude]]
-module = "clock_mux"
-text = ["select_test ? test_clk : functional_clk"]
-reason = "test_mode is held low in functional simulation. The scan clock path is exercised by the scan-shift simulation of the stitched netlist, because the RTL has no chains."
-
 [[coverage.exclude]]
 module = "group_aligner"
 text = ["default: begin"]
