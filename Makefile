@@ -142,6 +142,7 @@ checks: $(LAYOUT)/finish.odb
 	$(CHECK_ENV) $(OPENROAD) scripts/clock_report.tcl
 	$(CHECK_ENV) $(OPENROAD) scripts/gray_bus_report.tcl
 	$(CHECK_ENV) $(OPENROAD) scripts/slvt_share.tcl
+	$(CHECK_ENV) $(OPENROAD) scripts/hold_cells.tcl
 	NETLIST=$(LAYOUT)/finish.v CHAINS=$(LAYOUT)/scan_chains.tsv WORK=$(BUILD)/scan THREADS=$(THREADS) tests/scan/run.sh
 	NETLIST=$(LAYOUT)/finish.v CHAINS=$(LAYOUT)/scan_chains.tsv WORK=$(BUILD)/reset tests/reset/run.sh
 
@@ -154,6 +155,7 @@ check-cases: $(LAYOUT)/place.odb
 	tests/cases/slvt_share_bad/run.sh
 	tests/cases/clock_skew_bad/run.sh
 	tests/cases/gray_bus_bad/run.sh
+	tests/cases/hold_cells_bad/run.sh
 	HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) sh -c 'tests/cases/views_pin_moved/run.sh && tests/cases/views_arc_off/run.sh'
 
 # Sign-off

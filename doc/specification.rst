@@ -432,10 +432,80 @@ Clocks
 
 All functional clocks are asynchronous to each other. Every crossing is a
 Gray pointer, a handshake or a reset, each through ``sync_2ff`` or
-``reset_sync``, and is bounded to 700 ps. The targets for core_clk and for
-each rx_clk are 350 ps of insertion delay and 80 ps of skew, and every
+``reset_sync``, and is bounded to 700 ps. The bits of one Gray pointer
+must also reach their synchronizer within 100 ps of each other.
+
+Each functional clock reaches its registers through its own clock mux
+(``clock_mux``), which passes scan_clk instead while ``test_mode`` is high.
+The mux is one AND-OR cell instantiated in the RTL, the kit's AO22x2, which
+the clock-tree stage swaps to its SLVT twin like the other clock cells.
+scan_clk and ``test_mode`` drive one input pair (A1 and A2), and the
+functional clock and the inverted select drive the other (B1 and B2). A
+generic mux was synthesized to an OA222 with the functional clock on two
+inputs, and its early and late arcs differed by 21.5 ps at SS on core_clk's
+path (finish setup report of trial b20-1, which built the RTL with the 1.2
+change folded in on the 1.1 flow). Every port budget and the insertion
+delay paid for that difference. The select is static, so the mux need not
+be glitch-free.
+
+The layout constraints disable the muxes' select arcs. ``test_mode`` is
+free there, and its input delay, which is related to scan_clk, would
+otherwise reach every clock network as a scan_clk arrival 4 ns late.
+Sign-off holds ``test_mode`` by case analysis in both modes and needs no
+such exception.
+
+For core_clk the targets are at most 320 ps of insertion delay and 50 ps of
+skew, at SS and at FF. Every other clock keeps 350 ps and 80 ps. Every
 register on a port path must be clocked within 47 ps (5% of the period) of
-the mean core_clk arrival.
+the mean core_clk arrival. The clock report and the Gray-bus report fail
+above these targets.
+
+The block may carry at most 3,600 hold cells, counted as the cells that
+hold repair inserts plus every input buffer that sizing turned into a delay
+cell. The 1.1 layout carried 5,238 by this count (gated-7), and the
+hold-cell count fails above the target. Hold repair pads only the ends
+under its margin, which is 5 ps at the clock-tree stage (on placement
+parasitics) and 10 ps at global route, and the ECO stage mends the ends
+under 5 ps on the extracted layout. Setup repair works to a margin of
+40 ps, so that sign-off keeps 5% of the period (47 ps). Sign-off on trial
+t1 gave +117.5 ps of setup slack at SS and +10.0 ps of hold slack at FF in
+both modes (so_t1).
+
+.. list-table:: Targets and the 2.0 trials (extracted parasitics)
+   :header-rows: 1
+
+   * - check
+     - target
+     - result
+     - run
+   * - core_clk insertion delay
+     - 320 ps
+     - 303.6 ps at SS, 196.7 ps at FF
+     - t2
+   * - core_clk skew
+     - 50 ps
+     - 38.9 ps at SS, 29.8 ps at FF
+     - t2
+   * - port registers from the mean core_clk arrival
+     - 47 ps
+     - at most 11.1 ps at SS
+     - t2
+   * - each rx_clk, insertion delay and skew
+     - 350 ps, 80 ps
+     - at most 191.8 ps and 20.7 ps at SS
+     - t1
+   * - Gray pointer bit path
+     - 700 ps
+     - at most 197.6 ps
+     - t2
+   * - Gray pointer spread
+     - 100 ps
+     - at most 62.3 ps at SS
+     - t2
+   * - hold cells
+     - 3,600
+     - 2,877
+     - t2
 
 Clock gating
 ============
@@ -635,23 +705,46 @@ makes the leaf trees below the taps and the trees of the other clocks.
 The builder hangs a gate on its leaf net like a register and makes no tree
 behind a gate whose net it is not given. The flow therefore gives it every
 gated net first, so each bank gets its own tree behind its gate, and then
-the taps and the other clocks' roots. When it builds a tap's tree it knows
-the delay behind each gate, and it balances the gated registers against the
-free ones by clocking the free ones later. The trees behind the gates take
-about 50 to 100 ps at the slow corner before the gate's own delay, so taps
-with many gated banks end up to about 60 ps later than taps with few (the
-pass-through margins most of all). Each early tap gets
+the taps and the other clocks' roots. The builder puts a root buffer behind
+every gate, and most gates drive only that buffer. Once the gated trees are
+built, the flow removes each such lone root buffer and lets the gate drive
+the buffer's net itself (148 of the 161 bank gates on trial t2). Every
+gated bank loses a buffer level that way, and the free registers beside it
+can be clocked earlier.
+
+When it builds a tap's tree the builder knows the delay behind each gate,
+and it balances the gated registers against the free ones by clocking the
+free ones later. Taps with many gated banks still end up later than taps
+with few (the pass-through margins most of all), so each early tap gets
 small buffers in front of it until its registers' mean arrival meets the
-latest tap's. The SRAMs are off the tree while it is built, and each SRAM
-gate then takes its clock from the net up its branch at which the SRAM lands
-nearest the mean register arrival.
+latest tap's.
+
+The SRAMs are off the tree while it is built. Once the taps are padded,
+each SRAM gate takes its clock from the net up its branch at which the SRAM
+lands nearest a point 10 ps ahead of the mean register arrival. In 1.1 the
+SRAM gates took their nets before the taps were padded, the pads then
+delayed the SRAMs, and SRAM clock pins set the insertion delay and both
+ends of the skew (checks on gated-7). The 10 ps lead is there because
+routed SRAM clock nets came out up to 17 ps later than on placement
+parasitics in the 2.0 trials.
+
+In shift mode scan_clk reaches each domain through that domain's mux and
+tree. The rx_clk and hclk trees are about 100 to 150 ps shorter than
+core_clk's (2.0 trials), so the flow puts buffers between scan_clk's tree
+and each rx_clk and hclk mux until that domain's registers see scan_clk at
+the mean arrival of the core registers (7 to 10 BUFx4f per mux on trial
+t2). Without them the lane flops launched their Gray pointers and buffer
+entries early into the core synchronizers in shift mode, and the hold cells
+that those paths needed made the Gray bits' delays unequal (a spread of
+118.8 ps at SS in 1.1, checks on gated-7).
 
 Bank gates are SLVT like the other clock cells. The flow starts them at
-ICGx2 to ICGx4 by fan-out, and the tree builder, which takes each gate as
-the root of its bank's tree, sizes it for that tree's load. In the 1.1
-layout every bank gate came out as ICGx8DC, and the SRAM gates stay ICGx4.
-The insertion delay is budgeted with the gate included, and the ungated port
-registers sit at the mean of their taps, so the port budgets hold.
+ICGx2 to ICGx4 by fan-out, and the tree builder sizes each gate for the net
+it drives. In 1.1 that net was one root buffer and the gates came out as
+ICGx8DC (gated-7). Now each gate drives its bank's tree directly. The SRAM
+gates stay ICGx4. The insertion delay is budgeted with the gate included,
+and the ungated port registers sit at the mean of their taps, so the port
+budgets hold.
 
 Floorplan
 =========
@@ -705,10 +798,15 @@ Power and IR drop
 
 The limit is 3% of 0.63 V, 18.9 mV, on each of VDD and VSS. The block shares
 the chip's drop budget with the levels above it, so this 3% is the block's
-own share and counts from the block's supply pins. Each SRAM is charged its
-model's clock energy (gated on access, about 0.7 mW) plus 1.5 mW on top, so
-the grid over the SRAM row is sized for about 2.3 mW per macro. The whole
-block draws 29.6 mW in the workload with clock gating (signoff-5), against 41.0 mW in release 1.0 (signoff-4).
+own share and counts from the block's supply pins. Release 2.0 aims at
+1.5% or less on each rail. Each SRAM is charged its model's clock energy
+(gated on access, about 0.7 mW) plus 1.5 mW on top, so the grid over the
+SRAM row is sized for about 2.3 mW per macro.
+
+Trial t1 of 2.0 draws 29.33 mW in the workload (so_t1), against 29.58 mW
+in 1.1 (signoff-5) and 41.0 mW in 1.0 (signoff-4). The power goal of 2.0
+is the trial's figure rounded up to 0.1 mW, and it is held in the sign-off
+configuration.
 
 The grid has four levels:
 
@@ -722,7 +820,8 @@ The grid has four levels:
      - the cells' rails, 18 nm
      - M7 by a via stack at every crossing
    * - M7
-     - 0.288 um, VDD and VSS alternating every 2.7 um
+     - 0.288 um, VDD and VSS alternating every 2.7 um, and straps at
+       row ends (below)
      - M8
    * - M8
      - 1.6 um, VDD and VSS alternating every 2.7 um, over the whole core
@@ -748,6 +847,20 @@ the routed block (signoff-3), the worst point being such a rail end beside
 lane 7's SRAM. With clock gating (signoff-5) the block draws less but the
 drop reads 2.18% on VDD and 2.08% on VSS, the VSS worst point at a clock
 buffer under the SRAM row, still inside the 3%.
+
+Rows cut short by an SRAM halo or ending at the core's side can run past
+the regular straps' last stack. In 1.1 up to 5.12 um of rail was bare, on
+VDD at the west ends of the east margin's rows and on VSS at the west ends
+of channel 0's rows (gated-7). The VSS corner of channel 0, with five clock
+buffers on it, gave the 2.08% of signoff-5. The grid stage of 2.0 therefore
+adds an M7 strap of a net, with its stacks, at every row end whose nearest
+stack of that net lies more than half the strap pitch (2.7 um) in. The
+strap stands 0.1 um clear of the row end, or 0.3 um beyond the other net's
+strap where one stands there, and stacks that would overlap a nearer one
+are left out. That makes 12 straps (10 on VDD and 2 on VSS), and every rail
+end has a stack of its net within 2.42 um. Sign-off on trial t1 measured a
+static drop of 0.76% on VDD and 0.86% on VSS (so_t1), against 2.00% and
+2.13% for the same netlist on the 1.1 grid (so_b20_a).
 
 The straps stay within the deck's widths. A stack's pads are as wide as the
 M7 strap, and M5 allows 480 nm, M6 and M7 640 nm, so 0.288 um serves. The
@@ -780,6 +893,12 @@ No chain ends on a synchronizer's first stage, and every chain ends on a
 flop with a reset, so that each scan output is known after reset in
 functional mode. In shift mode every register is clocked by
 scan_clk through its domain's clock mux, and scan_en opens every clock gate.
+Every domain sees scan_clk at about the core registers' mean arrival (see
+Clock trees).
+
+Hold on the functional D inputs is checked in shift mode as well. The scan
+flop's D hold arc has no condition, and the same paths carry the capture
+cycle with scan_en low.
 
 Latency
 =======

@@ -6,8 +6,12 @@ if {$clocks ne "propagated"} {
     give_up "the clock report needs propagated clocks, not $clocks"
 }
 
+# The specification's limits hold for every clock. Release 2.0 targets a
+# shorter and tighter core_clk tree.
 set insertion_limit 350.0
 set skew_limit 80.0
+set core_insertion_limit 320.0
+set core_skew_limit 50.0
 set failures 0
 
 proc judge {figure limit text} {
@@ -181,8 +185,13 @@ foreach clock [concat core_clk $lane_clocks] {
         }
         set mean [expr {$total / [llength $sinks]}]
         set label [format "%-9s %s" $clock $scene]
-        judge $latest $insertion_limit [format "%s insertion %.1f ps, mean %.1f ps, %d flops and %d SRAMs" $label $latest $mean $flops $srams]
-        judge [expr {$latest - $earliest}] $skew_limit [format "%s skew %.1f ps, latest %s, earliest %s" $label [expr {$latest - $earliest}] $latest_pin $earliest_pin]
+        if {$clock eq "core_clk"} {
+            set limits [list $core_insertion_limit $core_skew_limit]
+        } else {
+            set limits [list $insertion_limit $skew_limit]
+        }
+        judge $latest [lindex $limits 0] [format "%s insertion %.1f ps, mean %.1f ps, %d flops and %d SRAMs" $label $latest $mean $flops $srams]
+        judge [expr {$latest - $earliest}] [lindex $limits 1] [format "%s skew %.1f ps, latest %s, earliest %s" $label [expr {$latest - $earliest}] $latest_pin $earliest_pin]
 
         # Gated and free branches apart
         foreach kind {gated free} {

@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] timing_corners.tcl]
 
+# The specification allows 150 ps of spread; release 2.0 targets 100 ps
 set delay_limit 700.0
-set spread_limit 150.0
+set spread_limit 100.0
 # A run that stops early leaves no report behind, old or partial
 set report_file [file join $report_dir gray_bus.rpt]
 file delete $report_file

@@ -34,5 +34,9 @@ for corner in slow fast; do
         echo "clock_skew_bad: no $corner skew failure at the late register"
         exit 1
     fi
+    if ! grep -q "^FAIL core_clk  *$corner insertion .*limit 320 ps" "$log"; then
+        echo "clock_skew_bad: no $corner insertion failure"
+        exit 1
+    fi
 done
 echo "clock_skew_bad: the report failed as it must"

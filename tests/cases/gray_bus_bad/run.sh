@@ -24,7 +24,7 @@ if CHECK_DEF=$damaged PARASITICS=$parasitics REPORT_DIR=$case_dir openroad -no_i
 fi
 grep '^FAIL' "$log"
 spread=$(sed -n 's/^FAIL lane 5:.* spread \([0-9.]*\) ps.*/\1/p' "$log")
-if ! awk -v figure="$spread" 'BEGIN { exit !(figure + 0 > 150) }'; then
+if ! awk -v figure="$spread" 'BEGIN { exit !(figure + 0 > 100) }'; then
     echo "gray_bus_bad: lane 5 spread is not over its limit"
     exit 1
 fi
