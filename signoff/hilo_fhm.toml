@@ -98,3 +98,21 @@ reason = "resets are held inactive by the tester while scan_clk shifts every cha
 module = "group_aligner"
 text = ["default: begin"]
 reason = "the group state is only ever assigned armed, counting or running, so the fourth code cannot occur and the arm only returns it to armed"
+
+# Release 2.0 goals
+# Setup keeps 5% of the core_clk period in both modes, where 1.1 kept 29.8 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.047
+
+# Static drop at most 1.5% per rail, half the specification's 3%, now that
+# every rail end has a stack within half the strap pitch.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+# Workload power no higher than the routed trial t1 showed (29.33 mW), rounded
+# up to 0.1 mW; 1.1 drew 29.58 mW.
+[[goal]]
+figure = "power_mw"
+max = 29.4
