@@ -356,8 +356,9 @@ and their runs are those of 1.2's release build of a827959.
      - No new locked power goal. 2.0 holds power at or below 1.1's
        29.6 mW. A trial at global route sets the budget by kind of cell,
        and the figure it shows becomes 2.0's goal in its configuration.
-     - Power tables by kind of cell from the trial and from the release
-       build (not yet run).
+     - Power tables by kind of cell from the routed trial t1 (so_t1,
+       29.33 mW, which set the goal of 29.4 mW) and from the release build
+       (signoff-8), in the causes and release records of 2.0.
    * - DR-36
      - A lower insertion delay breaks the drop-in promise. The integration
        notes have the level above balance core_clk to the block's mean
@@ -367,5 +368,8 @@ and their runs are those of 1.2's release build of a827959.
      - 2.0 is pin-compatible with 1.1, not timing-identical. The
        integration notes and the timing models give the new arrivals, and
        the level above re-times with 2.0's views.
-     - The integration notes' clock table and the views' check on the 2.0
-       layout (not yet run).
+     - The integration notes' clock tables from checks on rel20-1 and the
+       views' check on it. The pin placer had moved 540 of 1.1's pins with
+       the 2.0 netlist, so the floorplan now places every pin from a table
+       of 1.1's pin boxes, and rel20-1's pins were compared with 1.1's one
+       by one.

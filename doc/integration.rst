@@ -9,13 +9,14 @@ pins lie on the die edge on M4, M5 and M6, and the supply pins are M9 straps
 over the core. Inside, signals use M2 to M7, and the power grid uses M1, M7,
 M8 and M9, with M5 and M6 over the SRAMs.
 
-Every figure here comes from the layout of release 1.1, run gated-7, which
-``make finish THREADS=8`` built from commit a397a73, or from the project's
-own checks on it (run "checks on gated-7"), unless a table names another
-run. Release 1.2 changes that layout in the metal layers only, as the next
-section describes, and keeps every pin, clock arrival and budget below.
-Release 2.0 rebuilds the layout from all layers and keeps the pins and
-outline, but not the clock arrivals (see Revision 2.0).
+Every figure here comes from the layout of release 2.0, run rel20-1, which
+``make signoff THREADS=8`` built from commit b5931e3, from the project's own
+checks on it (run "checks on rel20-1") or from its sign-off run signoff-8,
+unless the text or a table names another run. Release 1.2 changed the 1.1
+layout in the metal layers only, as the next section describes, and kept
+every pin, clock arrival and budget of 1.1. Release 2.0 rebuilds the layout
+from all layers and keeps the pins and the outline of 1.1, but not the clock
+arrivals (see Revision 2.0).
 What the ports carry is specified in the interface document, and how the
 block works in the specification.
 
@@ -71,14 +72,20 @@ Revision 2.0
 ============
 
 Release 2.0 has the function of 1.2 in its RTL and a layout rebuilt from all
-layers. It is pin-compatible with 1.1 and 1.2, with the same pins in the
-same order on the same outline, so the top's floorplan stays as it is.
+layers (run rel20-1). It is pin-compatible with 1.1 and 1.2. The pins, their
+order, layers and boxes are those of 1.1 on the same outline, so the top's
+floorplan and pin map stay as they are. With the new netlist the pin placer
+had moved 540 pins, so the floorplan now places every pin from a table of
+1.1's pin boxes, and the abstract of 2.0 was compared with 1.1's pin by pin.
 
-It is not timing-identical. 2.0 aims at a lower core_clk insertion delay,
-so core_clk reaches the block's registers earlier than the mean of the
-clock table below, and the top must re-time with 2.0's views rather than
-keep 1.1's balancing. The clock table will give 2.0's arrivals once its
-layout is built.
+It is not timing-identical. core_clk now reaches the block's registers on
+average 255.9 ps after the pin at SS (283.7 ps in 1.1) and 167.0 ps at FF
+(185.7 ps in 1.1), in the checks on rel20-1. A top balanced for 1.1 must
+therefore re-time with 2.0's views, and the section Clocks gives 2.0's
+arrivals for every clock.
+
+No supply pin changed. VDD and VSS stay on the same M9 straps, and the grid
+gained M7 straps at row ends inside the block only.
 
 ID stays 0x4846_4D02, because it names the function, which is 1.2's. The
 chip's own revision register tells the mask sets apart.
@@ -230,13 +237,13 @@ Clocks
 The port budgets count from the mean arrival of each clock at the block's
 registers (see Port budgets), so the top should balance each clock to that
 mean. For example, at SS a core_clk edge reaches the block's registers on
-average 283.7 ps after it reaches the core_clk pin. The top's registers that
-exchange data with the block on core_clk, such as the ODU multiplexer's
-capture registers, should see the same edge about 283.7 ps after the block's
-core_clk pin does, and any difference beyond the uncertainty in the
-constraints comes out of the port budget. The Liberty views carry the
-insertion delay inside their arcs, so a top timed with them sees it without
-help. The figures below are for building the top's clock trees.
+average 255.9 ps after it reaches the core_clk pin (checks on rel20-1). The
+top's registers that exchange data with the block on core_clk, such as the
+ODU multiplexer's capture registers, should see the same edge about
+255.9 ps after the block's core_clk pin does, and any difference beyond the
+uncertainty in the constraints comes out of the port budget. The Liberty
+views carry the insertion delay inside their arcs, so a top timed with them
+sees it without help. The figures below are for building the top's clock trees.
 
 The register banks' clock gates sit inside the block's clock trees, each at
 the root of its bank's own tree, so the top sees only the clock pins and
@@ -247,11 +254,11 @@ The clock report times the functional mode, as the hand-off views do, so we
 balance to its means. The mean is taken midway between the early and late
 arrival of each register, the insertion delay is the latest late arrival and
 the skew is the spread of the late arrivals, in ps from the clock pin. The
-core_clk sinks include the eight SRAM clock pins, and at both corners the
-earliest and the latest core_clk sink is an SRAM clock pin (lane 5's and
-lane 2's). The flops alone spread over 29.9 ps at SS and 21.9 ps at FF.
+core_clk sinks include the eight SRAM clock pins. They lie inside the
+flops' spread at both corners, so the earliest and the latest core_clk sink
+is a flop and the flops alone set the insertion delay and the skew.
 
-.. list-table:: Clock report, functional mode (checks on gated-7)
+.. list-table:: Clock report, functional mode (checks on rel20-1)
    :header-rows: 1
 
    * - clock
@@ -264,86 +271,87 @@ lane 2's). The flops alone spread over 29.9 ps at SS and 21.9 ps at FF.
      - FF skew
    * - core_clk
      - 9,830 flops, 8 SRAMs
-     - 283.7
-     - 339.4
-     - 50.4
-     - 185.7
-     - 214.7
-     - 29.3
+     - 255.9
+     - 292.3
+     - 31.0
+     - 167.0
+     - 193.6
+     - 23.5
    * - rx_clk_0
      - 386
-     - 163.9
-     - 186.8
-     - 18.1
-     - 106.4
-     - 124.6
-     - 22.4
+     - 168.6
+     - 186.2
+     - 10.5
+     - 105.3
+     - 117.7
+     - 9.4
    * - rx_clk_1
      - 386
-     - 171.6
-     - 189.7
-     - 5.7
-     - 108.5
-     - 120.4
-     - 7.6
+     - 165.0
+     - 182.3
+     - 11.1
+     - 103.1
+     - 115.0
+     - 8.5
    * - rx_clk_2
      - 386
-     - 170.9
-     - 195.0
-     - 18.9
-     - 112.1
-     - 130.9
-     - 25.1
+     - 153.2
+     - 172.9
+     - 12.8
+     - 94.7
+     - 107.3
+     - 9.2
    * - rx_clk_3
      - 386
-     - 163.3
-     - 184.9
-     - 17.6
-     - 104.8
-     - 121.5
-     - 19.9
+     - 149.2
+     - 167.7
+     - 13.8
+     - 94.4
+     - 106.7
+     - 10.0
    * - rx_clk_4
      - 386
-     - 170.6
-     - 189.4
-     - 6.7
-     - 107.5
-     - 120.2
-     - 7.2
+     - 144.5
+     - 165.0
+     - 18.3
+     - 92.6
+     - 108.8
+     - 21.4
    * - rx_clk_5
      - 386
-     - 196.7
-     - 224.3
-     - 18.0
-     - 128.5
-     - 146.1
-     - 22.0
+     - 173.3
+     - 202.7
+     - 19.3
+     - 111.0
+     - 128.4
+     - 20.5
    * - rx_clk_6
      - 386
-     - 163.4
-     - 183.2
-     - 9.5
-     - 104.2
-     - 119.1
-     - 13.0
+     - 165.2
+     - 181.5
+     - 8.8
+     - 103.0
+     - 113.1
+     - 6.4
    * - rx_clk_7
      - 386
-     - 159.7
-     - 180.5
-     - 9.6
-     - 101.4
-     - 115.9
-     - 11.4
+     - 135.7
+     - 154.3
+     - 13.6
+     - 85.5
+     - 99.7
+     - 15.6
 
-Every figure is within the specification's targets of 350 ps insertion and
-80 ps skew.
+Every figure is within the specification's targets, which are 320 ps of
+insertion delay and 50 ps of skew for core_clk and 350 ps and 80 ps for the
+lane clocks.
 
 The clock report splits each clock's flops into those behind a gate and the
 free ones. On core_clk the tree builder clocks the free flops later to
 balance them against the gated ones, and the two sets arrive together. Their
-late means differ by 1.6 ps at SS and 2.5 ps at FF.
+late means differ by 3.3 ps at SS and 2.0 ps at FF.
 
-.. list-table:: core_clk flops, late arrival (checks on gated-7)
+.. list-table:: core_clk flops, late arrival (checks on rel20-1)
    :header-rows: 1
 
    * - flops
@@ -354,29 +362,28 @@ late means differ by 1.6 ps at SS and 2.5 ps at FF.
      - FF mean
    * - behind the 109 gates
      - 7,436
-     - 297.5 to 323.7
-     - 307.7
-     - 193.1 to 212.9
-     - 200.9
+     - 269.0 to 292.3
+     - 278.0
+     - 171.7 to 193.6
+     - 180.4
    * - free
      - 2,394
-     - 293.8 to 322.3
-     - 306.1
-     - 191.0 to 207.1
-     - 198.4
+     - 261.3 to 288.9
+     - 274.7
+     - 170.2 to 186.0
+     - 178.4
 
 On each rx_clk_N, 270 of the 386 flops sit behind six gates. Their late mean
-is at most 11.1 ps from that of the free flops at SS and 17.0 ps at FF, and
-the skew in the table above includes it.
+is at most 9.1 ps from that of the free flops at SS and 15.4 ps at FF (both
+on rx_clk_4), and the skew in the table above includes it.
 
 The clock report does not cover hclk, and scan_clk is timed only in the
 shift mode. The finish stage reports every functional clock under the
-layout constraints, without the SRAM clock pins. The two reports differ by
-a few ps. The finish report's means are about 4 ps lower at SS and 2.5 ps
-lower at FF, and its latest arrivals 2 to 4 ps later than the clock report's
-latest flop. For hclk it is the only source.
+layout constraints, without the SRAM clock pins. On rel20-1 the two reports
+agree within 0.4 ps on every mean and 0.8 ps on every latest arrival. For
+hclk the finish report is the only source.
 
-.. list-table:: Finish report, extracted parasitics (gated-7)
+.. list-table:: Finish report of rel20-1, extracted parasitics
    :header-rows: 1
 
    * - clock
@@ -387,36 +394,39 @@ latest flop. For hclk it is the only source.
      - FF latest
      - FF skew
    * - core_clk
-     - 280.2
-     - 327.7
-     - 29.8
-     - 183.4
-     - 215.7
-     - 21.9
+     - 255.8
+     - 292.3
+     - 31.1
+     - 167.1
+     - 193.9
+     - 23.5
    * - rx_clk_0 to rx_clk_7
-     - 156.0 to 191.9
-     - 183.9 to 227.5
-     - 5.7 to 18.9
-     - 99.0 to 125.6
-     - 118.2 to 148.2
-     - 7.2 to 25.1
+     - 135.7 to 173.7
+     - 154.3 to 203.5
+     - 8.8 to 19.3
+     - 85.7 to 111.4
+     - 100.0 to 129.1
+     - 6.4 to 21.4
    * - hclk
-     - 182.7
-     - 212.6
-     - 14.6
-     - 119.7
-     - 140.9
-     - 15.4
+     - 177.5
+     - 198.5
+     - 16.2
+     - 114.8
+     - 131.3
+     - 16.7
 
 In the same report the registers on port paths stand close to the mean. The
-worst of the 660 on core_clk is 7.3 ps late at SS and 3.6 ps early at FF,
+worst of the 660 on core_clk is 6.2 ps early at SS and 6.8 ps early at FF,
 against the 47.1 ps (5% of the period) that the specification allows. The
-lane clocks' port registers are within 8.7 ps of their mean at SS and
-11.3 ps at FF, and hclk's within 9.2 ps and 9.7 ps.
+lane clocks' port registers are within 11.4 ps of their mean at SS and
+11.5 ps at FF, and hclk's within 9.3 ps and 9.0 ps.
 
 scan_clk reaches every register through the ten clock muxes in the shift
 mode, with scan_en holding every gate open. Its mean arrival over the
-13,972 registers is 342.1 ps at SS and 227.5 ps at FF (signoff-5).
+13,972 registers is 340.2 ps at SS and 225.4 ps at FF (signoff-8), against
+342.1 ps and 227.5 ps in 1.1 (signoff-5). Buffers in front of the lane and
+bus muxes now bring those registers to about the core registers' arrival
+in shift, so the top's scan_clk balancing is unchanged in practice.
 
 Port budgets
 ============
@@ -475,9 +485,9 @@ The budgets assume that the top's clock at the far register differs from
 the block's mean arrival by no more than the uncertainty in the table, and
 that both sides carry the same 5% on-chip variation (0.95 early, 1.05 late).
 The block was timed with every input driven by ``BUFx4_ASAP7_75t_R`` and
-every output loaded with 5 fF. The gated-7 finish report meets every
-budget, with a worst setup slack of +18.2 ps at SS and a worst hold slack of
-+5.5 ps at FF over all paths.
+every output loaded with 5 fF. Sign-off meets every budget (signoff-8),
+with a worst setup slack of +131.7 ps at SS and a worst hold slack of
++5.1 ps at FF over all paths and both modes.
 
 core_rst_n, rx_rst_n_N and, in the functional mode, scan_in are taken as
 asynchronous inputs. Each is bounded to 700 ps from the pin to its
@@ -559,7 +569,8 @@ is in the specification, section Power and IR drop.
      - the cells' rails, 18 nm
      - every row
    * - M7
-     - 0.288 um straps, VDD and VSS alternating every 2.7 um
+     - 0.288 um straps, VDD and VSS alternating every 2.7 um, and 12 more
+       at row ends beside the SRAM halos and the core's sides
      - the whole core, SRAMs included
    * - M8
      - 1.6 um straps, VDD and VSS alternating every 2.7 um
@@ -572,9 +583,11 @@ The drop figure assumes that every M9 strap is fed, so the top must join all
 45 straps. The block's share of the chip's drop budget is 3% of 0.63 V,
 18.9 mV on each of VDD and VSS, counted from these pins. The drop in the
 top's own grid up to the pins comes out of the chip's remaining budget. The
-static drop of gated-7 is 2.18% on VDD (15.3 mV) and 2.08% on VSS
-(14.6 mV) at the typical corner's 0.7 V, with the block drawing 29.6 mW in
-the bench workload (signoff-5).
+static drop of rel20-1 is 0.81% on VDD (5.7 mV) and 0.80% on VSS
+(5.6 mV) at the typical corner's 0.7 V, with the block drawing 29.2 mW in
+the bench workload (signoff-8). In 1.1 it was 2.18% on VDD and 2.08% on VSS
+(signoff-5). The M7 straps at the row ends that ran farthest from a stack
+took most of that back, and the supply pins are unchanged.
 
 Routing over the block
 ======================
@@ -761,9 +774,9 @@ on each: a missing abstract, an abstract with a line it cannot read, an
 abstract with haddr[0] moved, and an SS view with the rising setup of
 pt_in[7] 10 ps late.
 
-On gated-7's views the largest difference was 2.1 ps at SS and 1.1 ps at
-FF, both in the late clock-to-output of hrdata[21] (the views' check on
-gated-7).
+On rel20-1's views the largest difference was 1.5 ps at SS and 0.8 ps at
+FF, both in the hold of a pass-through input (pt_in[104] and pt_in[114],
+the views' check on rel20-1). On 1.1's views it was 2.1 ps and 1.1 ps.
 
 Estimates
 =========
@@ -790,21 +803,24 @@ What was run
 
    * - run
      - what it gives here
-   * - gated-7 (``make finish THREADS=8`` from commit a397a73)
-     - the pins, the layout and the finish report's clock arrivals and
-       slack
-   * - checks on gated-7 (``make checks``)
-     - the clock report above and the Gray-bus report, whose worst pointer
-       path is 526.7 ps at SS and 241.6 ps at FF with a spread of at most
-       118.8 ps and 46.5 ps, against limits of 700 ps and 150 ps. The SLVT
-       share, scan-shift and reset checks passed as well.
-   * - signoff-5 (the full sign-off run, ``make signoff THREADS=8
-       SIGNOFF_FLAGS=--record``, on a clean checkout of commit a397a73,
-       whose DEF and netlist are byte-identical to gated-7's)
-     - the static IR drop, the block's power and scan_clk's mean arrival
-   * - the views' check on gated-7 (``make handoff THREADS=4`` in the same
-       clean checkout)
+   * - rel20-1 (the layout of the release build of 2.0, ``make signoff
+       THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` on a clean checkout
+       of commit b5931e3)
+     - the pins, the layout, the finish report's clock arrivals and
+       port-register offsets
+   * - checks on rel20-1 (``make checks`` in the same build)
+     - the clock report above, and the Gray-bus report, whose worst pointer
+       path is 204.5 ps at SS and 94.8 ps at FF with a spread of at most
+       61.2 ps and 26.6 ps, against limits of 700 ps and 100 ps. The SLVT
+       share, hold-cell count, scan-shift and reset checks passed as well.
+   * - signoff-8 (the sign-off run of the same build)
+     - the slack over all paths, scan_clk's mean arrival in the shift mode,
+       the static IR drop and the block's power
+   * - the views' check on rel20-1 (``make handoff THREADS=4`` in the same
+       build)
      - the largest difference between the timing models and the block
+   * - gated-7 and signoff-5 (release 1.1)
+     - the figures of 1.1 quoted for comparison
 
 No top level exists yet,
 so nothing here has been timed flat with the chip, nor has the merged GDS

@@ -471,41 +471,33 @@ under 5 ps on the extracted layout. Setup repair works to a margin of
 t1 gave +117.5 ps of setup slack at SS and +10.0 ps of hold slack at FF in
 both modes (so_t1).
 
-.. list-table:: Targets and the 2.0 trials (extracted parasitics)
+.. list-table:: Targets and the 2.0 release layout (checks on rel20-1, extracted parasitics)
    :header-rows: 1
 
    * - check
      - target
      - result
-     - run
    * - core_clk insertion delay
      - 320 ps
-     - 303.6 ps at SS, 196.7 ps at FF
-     - t2
+     - 292.3 ps at SS, 193.6 ps at FF
    * - core_clk skew
      - 50 ps
-     - 38.9 ps at SS, 29.8 ps at FF
-     - t2
+     - 31.0 ps at SS, 23.5 ps at FF
    * - port registers from the mean core_clk arrival
      - 47 ps
-     - at most 11.1 ps at SS
-     - t2
+     - at most 6.2 ps at SS, 6.8 ps at FF
    * - each rx_clk, insertion delay and skew
      - 350 ps, 80 ps
-     - at most 191.8 ps and 20.7 ps at SS
-     - t1
+     - at most 202.7 ps and 19.3 ps at SS, 128.4 ps and 21.4 ps at FF
    * - Gray pointer bit path
      - 700 ps
-     - at most 197.6 ps
-     - t2
+     - at most 204.5 ps at SS, 94.8 ps at FF
    * - Gray pointer spread
      - 100 ps
-     - at most 62.3 ps at SS
-     - t2
+     - at most 61.2 ps at SS, 26.6 ps at FF
    * - hold cells
      - 3,600
-     - 2,877
-     - t2
+     - 2,389
 
 Clock gating
 ============
@@ -708,7 +700,7 @@ gated net first, so each bank gets its own tree behind its gate, and then
 the taps and the other clocks' roots. The builder puts a root buffer behind
 every gate, and most gates drive only that buffer. Once the gated trees are
 built, the flow removes each such lone root buffer and lets the gate drive
-the buffer's net itself (148 of the 161 bank gates on trial t2). Every
+the buffer's net itself (148 of the 161 bank gates on rel20-1). Every
 gated bank loses a buffer level that way, and the free registers beside it
 can be clocked earlier.
 
@@ -730,11 +722,11 @@ parasitics in the 2.0 trials.
 
 In shift mode scan_clk reaches each domain through that domain's mux and
 tree. The rx_clk and hclk trees are about 100 to 150 ps shorter than
-core_clk's (2.0 trials), so the flow puts buffers between scan_clk's tree
-and each rx_clk and hclk mux until that domain's registers see scan_clk at
-the mean arrival of the core registers (7 to 10 BUFx4f per mux on trial
-t2). Without them the lane flops launched their Gray pointers and buffer
-entries early into the core synchronizers in shift mode, and the hold cells
+core_clk's (99 to 147 ps on rel20-1), so the flow puts buffers between
+scan_clk's tree and each rx_clk and hclk mux until that domain's registers
+see scan_clk at the mean arrival of the core registers (6 to 10 BUFx4f per
+mux on rel20-1). Without them the lane flops launched their Gray pointers
+and buffer entries early into the core synchronizers in shift mode, and the hold cells
 that those paths needed made the Gray bits' delays unequal (a spread of
 118.8 ps at SS in 1.1, checks on gated-7).
 
@@ -1018,8 +1010,8 @@ Revisions
      - metal-only change eco1 on the 1.1 layout: ``GROUP_MODE`` value 3, ID 0x4846_4D02
      - a827959 (the layout of a397a73 with eco1)
    * - 2.0
-     - function of 1.2 unchanged (``GROUP_MODE`` value 3, ID 0x4846_4D02), new layout from all layers
-     - not yet built
+     - function of 1.2 unchanged (``GROUP_MODE`` value 3, ID 0x4846_4D02), new layout from all layers, AND-OR clock muxes
+     - b5931e3
 
 Release 1.2 is a metal-only revision. The RTL, the scripts and the layout of
 1.1 stay as they are, and the change is a patch to a copy of the RTL with a

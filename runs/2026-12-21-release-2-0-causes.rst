@@ -316,6 +316,165 @@ to a 40 ps margin.
      - +10.0
      - +10.0
 
+Power
+-----
+
+The power goal of 2.0 comes from a trial, as the targets pull against each
+other: a shorter tree asks for stronger cells and more setup margin for
+faster ones, while fewer hold cells and buffers give some back. The trial
+was taken to a routed and extracted layout (t1) rather than stopped at
+global route, since the whole flow takes about 15 minutes and the power run
+reads the extracted wires. Sign-off's power run on t1 (so_t1, the same
+workload and 1.5 mW per SRAM on top of its model) gives 29.33 mW against
+1.1's 29.58 mW. The clock buffers lost 108 cells and 0.14 mW with the lone
+root buffers, and the hold buffers 0.12 mW. The goal in the sign-off
+configuration is 29.4 mW, the trial's figure rounded up to 0.1 mW.
+
+.. Written by scripts/power_table.py from the sign-off power tables of 1.1 (signoff-6) and trial t1.
+
+.. list-table:: Workload power by kind of cell, mW
+   :header-rows: 1
+
+   * - kind
+     - 1.1 (signoff-6)
+     - trial t1
+     - change
+     - cells
+   * - spare cells
+     - 0.00
+     - 0.00
+     - +0.00
+     - 780 / 780
+   * - flops
+     - 5.35
+     - 5.35
+     - +0.00
+     - 13,972 / 13,972
+   * - clock gates
+     - 0.24
+     - 0.28
+     - +0.04
+     - 169 / 169
+   * - clock buffers
+     - 5.06
+     - 4.92
+     - -0.14
+     - 1,480 / 1,372
+   * - hold buffers
+     - 0.39
+     - 0.27
+     - -0.12
+     - 4,989 / 4,613
+   * - SRAM models
+     - 2.47
+     - 2.47
+     - +0.00
+     - 8 / 8
+   * - fill and taps
+     - 0.00
+     - 0.00
+     - +0.00
+     - 483,237 / 488,889
+   * - other logic
+     - 4.07
+     - 4.04
+     - -0.02
+     - 41,544 / 41,489
+   * - SRAM charge
+     - 12.00
+     - 12.00
+     - +0.00
+     - 
+   * - total
+     - 29.58
+     - 29.33
+     - -0.25
+     - 
+
+.. list-table:: Flop power by unit, mW
+   :header-rows: 1
+
+   * - unit
+     - 1.1 (signoff-6)
+     - trial t1
+     - change
+     - flops
+   * - pass_through
+     - 1.24
+     - 1.23
+     - -0.01
+     - 528 / 528
+   * - elastic_buffer
+     - 0.95
+     - 0.95
+     - +0.00
+     - 2,936 / 2,936
+   * - lane_store
+     - 0.64
+     - 0.64
+     - +0.00
+     - 2,400 / 2,400
+   * - delay_monitor
+     - 0.59
+     - 0.60
+     - +0.00
+     - 1,208 / 1,208
+   * - oduflex_mapper
+     - 0.54
+     - 0.55
+     - +0.00
+     - 1,768 / 1,768
+   * - lane_rx
+     - 0.41
+     - 0.41
+     - +0.00
+     - 824 / 824
+   * - gearbox
+     - 0.23
+     - 0.23
+     - +0.00
+     - 1,096 / 1,096
+   * - odu_scheduler
+     - 0.23
+     - 0.23
+     - -0.00
+     - 156 / 156
+   * - transcoder
+     - 0.20
+     - 0.20
+     - +0.00
+     - 840 / 840
+   * - core_path
+     - 0.11
+     - 0.11
+     - +0.00
+     - 84 / 84
+   * - top
+     - 0.06
+     - 0.06
+     - -0.00
+     - 80 / 80
+   * - core_registers
+     - 0.04
+     - 0.04
+     - +0.00
+     - 850 / 850
+   * - ahb_regs
+     - 0.04
+     - 0.04
+     - +0.00
+     - 1,046 / 1,046
+   * - group_aligner
+     - 0.02
+     - 0.03
+     - +0.00
+     - 140 / 140
+   * - lane_path
+     - 0.02
+     - 0.02
+     - +0.00
+     - 16 / 16
+
 Not run
 -------
 

@@ -380,3 +380,43 @@ without the SRAMs (5,617.9 um2 for the eight).
      - 0 in the default draw
      - 62,934
      - 10,029
+   * - b20-1
+     - 2026-12-21-release-2-0-causes
+     - GDS, RTL with 1.2's change on the 1.1 flow
+     - +17.5 (extracted)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - router 0
+     - 63,156
+     - 10,041
+   * - t1 (so_t1)
+     - 2026-12-21-release-2-0-causes
+     - GDS, AND-OR clock muxes, row-end straps, tree and scan_clk changes
+     - +108.7 (extracted); +117.5 (sign-off)
+     - 0
+     - +8.2 (FF); +10.0 (FF, sign-off)
+     - 0
+     - router 0
+     - 62,395
+     - 9,878
+   * - t2 (so_t2full)
+     - 2026-12-21-release-2-0-causes
+     - GDS, hold margins 5 and 10 ps; DRC draws seeds 1 to 4
+     - +104.4 (extracted); +113.3 (sign-off)
+     - 0
+     - +5.1 (FF); +4.1 (FF, sign-off)
+     - 0
+     - router 0; 0 judged in the default draw and four seed draws
+     - 60,515
+     - 9,774
+   * - rel20-1 (signoff-8, release-4)
+     - 2026-12-21-release-2-0
+     - GDS, full sign-off from a clean checkout of b5931e3, pins as in 1.1
+     - +124.5 (extracted); +131.7 (sign-off)
+     - 0
+     - +7.3 (FF); +5.1 (FF, sign-off)
+     - 0
+     - router 0; 0 judged in the default draw and two seed draws (141 windows)
+     - 60,082
+     - 9,764

@@ -2,19 +2,19 @@ name,figure,value
 hilo_fhm,bench_lane_latency_cycles,46.18
 hilo_fhm,bench_monitor_error_cycles,0.484
 hilo_fhm,bench_odu_fill_permille,479
-hilo_fhm,cell_area_um2,10028.9
+hilo_fhm,cell_area_um2,9763.53
 hilo_fhm,core_area_um2,30104.3
 hilo_fhm,die_area_um2,31711.2
 hilo_fhm,excepted_endpoints,2802
 hilo_fhm,exceptions,18
-hilo_fhm,hold_slack_ns,0.010024
+hilo_fhm,hold_slack_ns,0.005057
 hilo_fhm,max_delays_ns,0.7
 hilo_fhm,period_ns,0.941
-hilo_fhm,power_mw,29.5775
-hilo_fhm,setup_slack_ns,0.029766
-hilo_fhm,synth_cells,51861
+hilo_fhm,power_mw,29.2023
+hilo_fhm,setup_slack_ns,0.131695
+hilo_fhm,synth_cells,51723
 hilo_fhm,timed_endpoints,58232
-hilo_fhm,wire_length_um,493758
+hilo_fhm,wire_length_um,492612
 hilo_fhm_eco1,bench_lane_latency_cycles,46.18
 hilo_fhm_eco1,bench_monitor_error_cycles,0.484
 hilo_fhm_eco1,bench_odu_fill_permille,479
