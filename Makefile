@@ -1,8 +1,17 @@
 # hilo_fhm: RTL to layout and sign-off
 
 BUILD := build
-STAMPS := $(BUILD)/stamps
-LAYOUT := $(BUILD)/layout
+
+# Products: release 2.0 (hilo_fhm) and derivative C (hilo_fhm_c), one netlist
+# in two layouts. Synthesis is shared; each product has its own stamps, layout,
+# reports and hand-off views under build/PRODUCT, read from its product file.
+# Targets ending in -c build derivative C, as in make signoff-c.
+PRODUCT ?= hilo_fhm
+PRODUCT_FILE := flow/products/$(PRODUCT).tcl
+PRODUCT_DIR := $(BUILD)/$(PRODUCT)
+STAMPS := $(PRODUCT_DIR)/stamps
+LAYOUT := $(PRODUCT_DIR)/layout
+PIN_TABLE := flow/$(shell sed -n 's/^set pin_table \([^ ]*\)$$/\1/p' $(PRODUCT_FILE))
 
 include tools/tools.mk
 
@@ -13,9 +22,10 @@ BENCH_FILES = $(call design_field,["bench"]["files"])
 BENCH_TOP = $(call design_field,["bench"]["top"])
 
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-LAYOUT_SHARED = flow/settings.tcl flow/corners.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+LAYOUT_SHARED = flow/settings.tcl flow/corners.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(PRODUCT_FILE)
 
-.PHONY: all synth floorplan pdn place cts route eco finish handoff sim equiv checks check-placed check-cases formal signoff-ci signoff FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish handoff sim equiv checks check-placed check-cases formal \
+	signoff-ci signoff digests placed-digests FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -29,10 +39,10 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth: design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
+$(BUILD)/stamps/synth: design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
 	$(content_stamp)
 
-$(STAMPS)/floorplan: flow/floorplan.tcl $(LAYOUT_SHARED) $(CONSTRAINTS) $(BUILD)/synth/hilo_fhm.v FORCE
+$(STAMPS)/floorplan: flow/floorplan.tcl $(PIN_TABLE) $(LAYOUT_SHARED) $(CONSTRAINTS) $(BUILD)/synth/hilo_fhm.v FORCE
 	$(content_stamp)
 
 $(STAMPS)/pdn: flow/pdn.tcl $(LAYOUT_SHARED) $(LAYOUT)/floorplan.odb FORCE
@@ -58,7 +68,7 @@ FORCE:
 # Synthesis
 synth: $(BUILD)/synth/hilo_fhm.v
 
-$(BUILD)/synth/hilo_fhm.v: $(STAMPS)/synth
+$(BUILD)/synth/hilo_fhm.v: $(BUILD)/stamps/synth
 	@mkdir -p $(dir $@)
 	$(SYNTH) $(BUILD)/synth constraints/hilo_fhm_func.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 
@@ -69,7 +79,7 @@ $(BUILD)/synth/hilo_fhm.v: $(STAMPS)/synth
 LAYOUT_THREADS := 8
 $(BUILD)/synth/hilo_fhm.v $(LAYOUT)/%.odb: THREADS = $(LAYOUT_THREADS)
 
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT) SYNTH_NETLIST=$(BUILD)/synth/hilo_fhm.v FLOW_SDC=constraints/hilo_fhm_flow.sdc THREADS=$(THREADS)
+LAYOUT_ENV = PRODUCT=$(PRODUCT) LAYOUT_DIR=$(LAYOUT) SYNTH_NETLIST=$(BUILD)/synth/hilo_fhm.v FLOW_SDC=constraints/hilo_fhm_flow.sdc THREADS=$(THREADS)
 
 floorplan: $(LAYOUT)/floorplan.odb
 pdn: $(LAYOUT)/pdn.odb
@@ -87,12 +97,12 @@ $(LAYOUT)/%.odb: $(STAMPS)/%
 # GDS, abstract LEF, Liberty at both corners, netlist, SPEF, the SDC of each
 # mode with the parts it sources, and the Gray-bus report at both corners.
 # The views are checked against the routed block once they are written.
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(PRODUCT_DIR)/handoff
 VIEW_LAYOUT ?= $(LAYOUT)
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) VIEW_HOOK=$(HANDOFF_HOOK) LAYOUT_DIR=$(VIEW_LAYOUT) \
+HANDOFF_ENV = PRODUCT=$(PRODUCT) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_HOOK=$(HANDOFF_HOOK) LAYOUT_DIR=$(VIEW_LAYOUT) \
 	SYNTH_NETLIST=$(BUILD)/synth/hilo_fhm.v FLOW_SDC=constraints/hilo_fhm_flow.sdc THREADS=$(THREADS)
 VIEW_CHECKS = layout slow fast
-VIEW_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DIR=$(VIEW_LAYOUT) CHECK_DEF=$(VIEW_LAYOUT)/finish.def \
+VIEW_CHECK_ENV = PRODUCT=$(PRODUCT) HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DIR=$(VIEW_LAYOUT) CHECK_DEF=$(VIEW_LAYOUT)/finish.def \
 	CHECK_SPEF=$(VIEW_LAYOUT)/finish.spef THREADS=$(THREADS)
 
 .PHONY: handoff-views handoff-check $(addprefix handoff-check-,$(VIEW_CHECKS))
@@ -106,8 +116,8 @@ handoff-views:
 	VIEW_CORNER=fast $(HANDOFF_ENV) $(PNR) -log $(HANDOFF_DIR)/fast.log flow/handoff.tcl
 	cp $(VIEW_LAYOUT)/hilo_fhm.gds $(VIEW_LAYOUT)/finish.v $(VIEW_LAYOUT)/finish.spef $(HANDOFF_DIR)/
 	cp $(filter-out %_flow.sdc,$(CONSTRAINTS)) $(HANDOFF_DIR)/constraints/
-	CHECK_DEF=$(VIEW_LAYOUT)/finish.def CHECK_SPEF=$(VIEW_LAYOUT)/finish.spef REPORT_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) \
-		$(OPENROAD) scripts/gray_bus_report.tcl
+	PRODUCT=$(PRODUCT) CHECK_DEF=$(VIEW_LAYOUT)/finish.def CHECK_SPEF=$(VIEW_LAYOUT)/finish.spef REPORT_DIR=$(HANDOFF_DIR) \
+		THREADS=$(THREADS) $(OPENROAD) scripts/gray_bus_report.tcl
 	$(MAKE) THREADS=$(THREADS) VIEW_LAYOUT=$(VIEW_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) handoff-check
 
 handoff-check: $(addprefix handoff-check-,$(VIEW_CHECKS))
@@ -123,19 +133,19 @@ sim:
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(LAYOUT)/place.odb
-	$(EQUIV) $(LAYOUT)/place.v $(BUILD)/equiv $(BUILD)/synth/stages $(RTL_FILES)
+	$(EQUIV) $(LAYOUT)/place.v $(PRODUCT_DIR)/equiv $(BUILD)/synth/stages $(RTL_FILES)
 
 # Proof of the elastic buffer at depths 6 and 12, and its fault cases
 formal:
 	cd tests/formal && sby -f -j $(THREADS) --prefix $(CURDIR)/$(BUILD)/formal/elastic_buffer elastic_buffer.sby
 
 # Own checks, for what the sign-off command does not measure
-REPORTS := $(BUILD)/reports
-CHECK_ENV = CHECK_DEF=$(LAYOUT)/finish.def CHECK_SPEF=$(LAYOUT)/finish.spef CHECK_NETLIST=$(LAYOUT)/finish.v REPORT_DIR=$(REPORTS) THREADS=$(THREADS)
+REPORTS := $(PRODUCT_DIR)/reports
+CHECK_ENV = PRODUCT=$(PRODUCT) CHECK_DEF=$(LAYOUT)/finish.def CHECK_SPEF=$(LAYOUT)/finish.spef CHECK_NETLIST=$(LAYOUT)/finish.v REPORT_DIR=$(REPORTS) THREADS=$(THREADS)
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 check-placed: $(LAYOUT)/place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	PRODUCT=$(PRODUCT) LAYOUT_DIR=$(LAYOUT) $(OPENROAD) scripts/check_floorplan.tcl
 
 checks: $(LAYOUT)/finish.odb
 	@mkdir -p $(REPORTS)
@@ -143,12 +153,17 @@ checks: $(LAYOUT)/finish.odb
 	$(CHECK_ENV) $(OPENROAD) scripts/gray_bus_report.tcl
 	$(CHECK_ENV) $(OPENROAD) scripts/slvt_share.tcl
 	$(CHECK_ENV) $(OPENROAD) scripts/hold_cells.tcl
-	NETLIST=$(LAYOUT)/finish.v CHAINS=$(LAYOUT)/scan_chains.tsv WORK=$(BUILD)/scan THREADS=$(THREADS) tests/scan/run.sh
-	NETLIST=$(LAYOUT)/finish.v CHAINS=$(LAYOUT)/scan_chains.tsv WORK=$(BUILD)/reset tests/reset/run.sh
+	NETLIST=$(LAYOUT)/finish.v CHAINS=$(LAYOUT)/scan_chains.tsv WORK=$(PRODUCT_DIR)/scan THREADS=$(THREADS) tests/scan/run.sh
+	NETLIST=$(LAYOUT)/finish.v CHAINS=$(LAYOUT)/scan_chains.tsv WORK=$(PRODUCT_DIR)/reset tests/reset/run.sh
 
-# Each own check must fail on its damaged input
+# Each own check must fail on its damaged input. The floorplan check fails on
+# both products' damaged placements, each against its own thresholds, and the
+# digest check on a damaged copy of 2.0's placed DEF.
+C_LAYOUT := $(BUILD)/hilo_fhm_c/layout
 check-cases: $(LAYOUT)/place.odb
+	$(MAKE) PRODUCT=hilo_fhm_c THREADS=$(THREADS) place
 	tests/cases/floorplan_bad/run.sh
+	PRODUCT=hilo_fhm_c LAYOUT_DIR=$(C_LAYOUT) tests/cases/floorplan_bad/run.sh
 	tests/cases/spare_flops_bad/run.sh
 	tests/cases/scan_chain_cut/run.sh
 	tests/cases/reset_unknown_output/run.sh
@@ -156,17 +171,36 @@ check-cases: $(LAYOUT)/place.odb
 	tests/cases/clock_skew_bad/run.sh
 	tests/cases/gray_bus_bad/run.sh
 	tests/cases/hold_cells_bad/run.sh
+	tests/cases/digest_bad/run.sh
 	HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) sh -c 'tests/cases/views_pin_moved/run.sh && tests/cases/views_arc_off/run.sh'
+
+# Release 2.0 held to its digests
+# 2.0 is rebuilt byte for byte from the shared scripts: its finish DEF, GDS
+# (the writer's dates set to zero) and netlist against the release record's
+# digests, and its placed DEF and netlist against digests taken from a rebuild
+# that reproduced those three. Either check stops on a mismatch.
+DIGESTS := flow/products/hilo_fhm.digests
+digests: $(BUILD)/hilo_fhm/layout/finish.odb
+	scripts/digest.py check $(DIGESTS) finish $(BUILD)/hilo_fhm/layout
+
+placed-digests: $(BUILD)/hilo_fhm/layout/place.odb
+	scripts/digest.py check $(DIGESTS) place $(BUILD)/hilo_fhm/layout
 
 # Sign-off
 signoff-ci:
 	.ci/run
 
 # SIGNOFF_FLAGS takes --record for a run of record; SIGNOFF_JOBS sets its
-# workers. The own checks run once sign-off has ended.
+# workers. The own checks run once sign-off has ended. Release 2.0's sign-off
+# starts only once its layout has matched its digests.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FIRST = $(if $(filter hilo_fhm,$(PRODUCT)),digests,finish)
 
-signoff: finish
-	signoff run signoff/hilo_fhm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_hilo_fhm.log 2>&1; \
-	status=$$?; tail -3 $(BUILD)/signoff_hilo_fhm.log; exit $$status
+signoff: $(SIGNOFF_FIRST)
+	signoff run signoff/$(PRODUCT).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(PRODUCT_DIR)/signoff.log 2>&1; \
+	status=$$?; tail -3 $(PRODUCT_DIR)/signoff.log; exit $$status
 	$(MAKE) THREADS=$(THREADS) checks
+
+# Derivative C: any target with -c, for example signoff-c, checks-c, handoff-c
+%-c: FORCE
+	$(MAKE) PRODUCT=hilo_fhm_c $*

@@ -39,23 +39,27 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set die [$block getDieArea]
 
-# Utilization
+# Utilization and shape, against the product's thresholds
+lassign $rule_utilization utilization_min utilization_max
+lassign $rule_aspect aspect_target aspect_tolerance
+lassign $rule_channel channel_min channel_max
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-if {$utilization < 48.0 || $utilization > 60.0} {
-    fail [format "utilization %.1f%%, planned 52%% at the floorplan" $utilization]
+if {$utilization < $utilization_min || $utilization > $utilization_max} {
+    fail [format "%s: utilization %.1f%%, outside %.1f to %.1f%%" $product $utilization $utilization_min $utilization_max]
 } else {
-    pass [format "utilization %.1f%%" $utilization]
+    pass [format "%s: utilization %.1f%%, within %.1f to %.1f%%" $product $utilization $utilization_min $utilization_max]
 }
 set aspect [expr {$core_height / $core_width}]
-if {abs($aspect - 0.5) > 0.02} {
-    fail [format "core %.1f x %.1f um is not 2:1" $core_width $core_height]
+if {abs($aspect - $aspect_target) > $aspect_tolerance} {
+    fail [format "core %.1f x %.1f um: height over width %.3f, outside %.3f +- %.3f" \
+        $core_width $core_height $aspect $aspect_target $aspect_tolerance]
 } else {
-    pass [format "core %.1f x %.1f um" $core_width $core_height]
+    pass [format "core %.1f x %.1f um: height over width %.3f" $core_width $core_height $aspect]
 }
 
 # SRAMs by lane
@@ -109,8 +113,6 @@ foreach entry $srams {
 }
 
 # SRAM pairs: mirrored one west, upright one east, pins facing the channel
-set channel_min 18.0
-set channel_max 22.0
 for {set pair 0} {$pair < [llength $srams] / 2} {incr pair} {
     set west [lindex $srams [expr {2 * $pair}] 1]
     set east [lindex $srams [expr {2 * $pair + 1}] 1]
@@ -231,6 +233,63 @@ if {[llength $unlevel]} {
         [expr {($bus_low + $bus_high) / 2}] [expr {($sram_bottom + $sram_top) / 2}]]
 } else {
     pass "pt_out level with pt_in, centred on the SRAM row"
+}
+
+# Pins on whole tracks
+# A pin on the north or south edge stands on a vertical track of its layer, one
+# on the east or west edge on a horizontal track, and no two pins share a track
+# of one layer on one edge.
+proc track_positions {layer direction} {
+    set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+    if {$grid eq "NULL"} {
+        return {}
+    }
+    set positions {}
+    foreach position [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}] {
+        dict set positions $position 1
+    }
+    return $positions
+}
+set off_track {}
+set shared_track {}
+array set tracks_of {}
+array set track_taken {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set box [pin_box $name]
+    if {$box eq {}} {
+        continue
+    }
+    lassign $box x1 y1 x2 y2 layer
+    if {abs($y1 - $die_bottom) < 0.01 || abs($y2 - $die_top) < 0.01} {
+        set direction x
+        set centre [expr {round(($x1 + $x2) / 2 * $dbu)}]
+        set edge [expr {abs($y1 - $die_bottom) < 0.01 ? "south" : "north"}]
+    } else {
+        set direction y
+        set centre [expr {round(($y1 + $y2) / 2 * $dbu)}]
+        set edge [expr {abs($x1 - $die_left) < 0.01 ? "west" : "east"}]
+    }
+    if {![info exists tracks_of($layer,$direction)]} {
+        set tracks_of($layer,$direction) [track_positions $layer $direction]
+    }
+    if {![dict exists $tracks_of($layer,$direction) $centre]} {
+        lappend off_track [format "%s on %s at %.3f um" $name $layer [expr {$centre / double($dbu)}]]
+    }
+    if {[info exists track_taken($edge,$layer,$centre)]} {
+        lappend shared_track "$name and $track_taken($edge,$layer,$centre)"
+    }
+    set track_taken($edge,$layer,$centre) $name
+}
+if {[llength $off_track]} {
+    fail "[llength $off_track] pins off the tracks of their layer, first [lindex $off_track 0]"
+} elseif {[llength $shared_track]} {
+    fail "[llength $shared_track] pins share a track, first [lindex $shared_track 0]"
+} else {
+    pass "every signal pin on a whole track of its layer, none sharing one"
 }
 
 # Routing layers

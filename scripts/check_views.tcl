@@ -1,7 +1,7 @@
 # Hand-off views against the routed block
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
-set handoff_dir [setting_from_environment HANDOFF_DIR $repo_dir/build/handoff]
+set handoff_dir [setting_from_environment HANDOFF_DIR $repo_dir/build/$product/handoff]
 set view_check [setting_from_environment VIEW_CHECK slow]
 set view_side [setting_from_environment VIEW_SIDE block]
 set check_def [setting_from_environment CHECK_DEF $phys_dir/finish.def]

@@ -5,7 +5,7 @@ set check_def [setting_from_environment CHECK_DEF $phys_dir/finish.def]
 set parasitics [setting_from_environment PARASITICS spef]
 set check_spef [setting_from_environment CHECK_SPEF $phys_dir/finish.spef]
 set mode_sdc [setting_from_environment CHECK_SDC $repo_dir/constraints/${design}_func.sdc]
-set report_dir [setting_from_environment REPORT_DIR $repo_dir/build/reports]
+set report_dir [setting_from_environment REPORT_DIR $repo_dir/build/$product/reports]
 set clocks [setting_from_environment CLOCKS propagated]
 set_thread_count [setting_from_environment THREADS 4]
 

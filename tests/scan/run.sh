@@ -3,8 +3,8 @@
 set -eu
 cd "$(dirname "$0")/../.."
 
-NETLIST=${NETLIST:-build/layout/place.v}
-CHAINS=${CHAINS:-build/layout/scan_chains.tsv}
+NETLIST=${NETLIST:-build/hilo_fhm/layout/place.v}
+CHAINS=${CHAINS:-build/hilo_fhm/layout/scan_chains.tsv}
 WORK=${WORK:-build/scan}
 SEED=${SEED:-1}
 THREADS=${THREADS:-4}

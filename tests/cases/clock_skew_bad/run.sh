@@ -2,7 +2,7 @@
 # The clock report must fail on a layout with one core_clk register clocked late
 set -e
 cd "$(dirname "$0")/../../.."
-source_def=${CHECK_DEF:-build/layout/finish.def}
+source_def=${CHECK_DEF:-build/hilo_fhm/layout/finish.def}
 case_dir=${CASE_DIR:-build/cases/clock_skew_bad}
 mkdir -p "$case_dir"
 damaged=$case_dir/damaged.def

@@ -1,4 +1,6 @@
-# Placed design with one SRAM turned upright, one pass-through pin moved and one scan chain cut
+# Placed design with one SRAM turned upright, another moved 3 um into its channel
+# (narrower than either product's least), one pass-through pin moved, one bus
+# pin put between two tracks and one scan chain cut
 source [file join [file dirname [info script]] .. .. .. flow settings.tcl]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -18,6 +20,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Lane 7's SRAM 3 um west, into pair 3's channel
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master && [regexp {lane[^0-9]*7([^0-9]|$)} [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x - 3 * [$block getDbUnitsPerMicron]}] $y
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # pt_out[5] half a micron above pt_in[5]
 foreach bpin [[$block findBTerm {pt_out[5]}] getBPins] {
     foreach box [$bpin getBoxes] {
@@ -28,6 +40,19 @@ foreach bpin [[$block findBTerm {pt_out[5]}] getBPins] {
     odb::dbBPin_destroy $bpin
 }
 set bpin [odb::dbBPin_create [$block findBTerm {pt_out[5]}]]
+odb::dbBox_create $bpin $layer {*}$area
+$bpin setPlacementStatus FIRM
+
+# hwrite half a track up, between two M4 tracks
+foreach bpin [[$block findBTerm hwrite] getBPins] {
+    foreach box [$bpin getBoxes] {
+        set shift [expr {[$block getDbUnitsPerMicron] * 24 / 1000}]
+        set layer [$box getTechLayer]
+        set area [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+    }
+    odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create [$block findBTerm hwrite]]
 odb::dbBox_create $bpin $layer {*}$area
 $bpin setPlacementStatus FIRM
 

@@ -2,7 +2,7 @@
 # The floorplan check must fail on a damaged copy of the placed design
 set -e
 cd "$(dirname "$0")/../../.."
-phys_dir=${LAYOUT_DIR:-build/layout}
+phys_dir=${LAYOUT_DIR:-build/${PRODUCT:-hilo_fhm}/layout}
 damaged=$phys_dir/floorplan_bad.def
 log=$phys_dir/floorplan_bad.log
 
@@ -12,7 +12,7 @@ if CHECK_DEF=$damaged openroad -no_init -no_splash -exit scripts/check_floorplan
     exit 1
 fi
 grep '^FAIL' "$log"
-for expected in 'pair 1 oriented' 'pt_out pins not level' 'chain 5 breaks before'; do
+for expected in 'pair 1 oriented' 'pair 3 channel' 'pt_out pins not level' 'pins off the tracks' 'chain 5 breaks before'; do
     if ! grep -q "^FAIL.*$expected" "$log"; then
         echo "floorplan_bad: no failure for '$expected'"
         exit 1

@@ -2,7 +2,7 @@
 # The Gray-bus report must fail on a layout with a late pointer bit and a slow reset state bit
 set -e
 cd "$(dirname "$0")/../../.."
-source_def=${CHECK_DEF:-build/layout/finish.def}
+source_def=${CHECK_DEF:-build/hilo_fhm/layout/finish.def}
 case_dir=${CASE_DIR:-build/cases/gray_bus_bad}
 mkdir -p "$case_dir"
 damaged=$case_dir/damaged.def

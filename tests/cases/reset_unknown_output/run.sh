@@ -3,7 +3,7 @@
 set -eu
 cd "$(dirname "$0")/../../.."
 
-NETLIST=${NETLIST:-build/layout/place.v}
+NETLIST=${NETLIST:-build/hilo_fhm/layout/place.v}
 WORK=${WORK:-build/cases/reset_unknown_output}
 mkdir -p "$WORK"
 

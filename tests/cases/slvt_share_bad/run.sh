@@ -2,7 +2,7 @@
 # The SLVT share must fail on a netlist with too many SLVT cells
 set -e
 cd "$(dirname "$0")/../../.."
-source_netlist=${CHECK_NETLIST:-build/layout/finish.v}
+source_netlist=${CHECK_NETLIST:-build/hilo_fhm/layout/finish.v}
 case_dir=${CASE_DIR:-build/cases/slvt_share_bad}
 mkdir -p "$case_dir"
 damaged=$case_dir/damaged.v

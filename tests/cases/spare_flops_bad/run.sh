@@ -2,7 +2,7 @@
 # The floorplan check must fail on a spare flop that is a scan flop and on a plain flop in no chain
 set -e
 cd "$(dirname "$0")/../../.."
-source_def=${CHECK_DEF:-build/layout/place.def}
+source_def=${CHECK_DEF:-build/hilo_fhm/layout/place.def}
 case_dir=${CASE_DIR:-build/cases/spare_flops_bad}
 mkdir -p "$case_dir"
 damaged=$case_dir/damaged.def

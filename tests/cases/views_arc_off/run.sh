@@ -2,7 +2,7 @@
 # The views check must fail on a slow Liberty model with one setup arc off by more than its tolerance
 set -e
 cd "$(dirname "$0")/../../.."
-views=${HANDOFF_DIR:-build/handoff}
+views=${HANDOFF_DIR:-build/hilo_fhm/handoff}
 case_dir=${CASE_DIR:-build/cases/views_arc_off}
 rm -rf "$case_dir/views"
 mkdir -p "$case_dir/views"

@@ -2,7 +2,7 @@
 # The views check must fail on an abstract with one pin moved, and on one it cannot read or find
 set -e
 cd "$(dirname "$0")/../../.."
-views=${HANDOFF_DIR:-build/handoff}
+views=${HANDOFF_DIR:-build/hilo_fhm/handoff}
 case_dir=${CASE_DIR:-build/cases/views_pin_moved}
 rm -rf "$case_dir/views"
 mkdir -p "$case_dir/views"
