@@ -8,8 +8,10 @@ mode changes, and the budgets. A second reading of the same plan added rows
 DR-20 to DR-25, the plan for clock gating throughout added DR-26 to
 DR-29, the plan for the metal-only change of release 1.2 added DR-30 to
 DR-33, and the plan for release 2.0, which takes that change into the RTL
-and rebuilds the layout, added DR-34 to DR-36. Each row gives the failing
-case, its severity, what the design does about it, and the test or run that
+and rebuilds the layout, added DR-34 to DR-36, and the plan for derivative
+C, a second layout of 2.0's netlist in a fifth less area, added DR-37 to
+DR-41. Each row gives the failing case, its severity, what the design does
+about it, and the test or run that
 covers it. Bench runs are named by their plusargs (``+test=...``). IDs are
 stable; later reviews add rows. The ``eco1`` make targets, configuration and
 damaged case that rows DR-31 to DR-33 name were removed after release 1.2,
@@ -373,3 +375,67 @@ and their runs are those of 1.2's release build of a827959.
        the 2.0 netlist, so the floorplan now places every pin from a table
        of 1.1's pin boxes, and rel20-1's pins were compared with 1.1's one
        by one.
+   * - DR-37
+     - The floorplan and scan rules check holds 2.0's shape: utilization
+       48 to 60%, channels 18 to 22 um, core height over width 0.5 within
+       0.02. C at about 62% fails it, as would a ratio of 2.1. With
+       placement and early checks alone in CI, C's re-stitched netlist
+       would get no equivalence check and no rules check.
+     - high
+     - The check's thresholds come from each product's file. CI runs the
+       equivalence check, the early checks and the rules check on C's
+       placement too.
+     - CI_RUN_C; ``make check-cases``, where the rules check fails on
+       damaged copies of both products' placements (an SRAM turned, another
+       moved into its channel, a pass-through pin moved, a bus pin off its
+       track, a chain cut), each against its own thresholds.
+   * - DR-38
+     - Both products share one stamp folder, so building one redoes the
+       other's stages, and CI with both placements in a row runs past
+       25 minutes.
+     - medium
+     - Each product has its own stamp, layout, report and hand-off folders
+       under ``build/PRODUCT``, synthesis shared. CI synthesizes once and
+       places both products side by side.
+     - CI_TIME_C
+   * - DR-39
+     - A new locked limits file for C would fail every landing's lock check
+       until copied, and 2.0's own commit b5931e3 would fail its lock check
+       for good.
+     - medium
+     - No new locked file. C's configuration ``hilo_fhm_c`` includes the
+       block's locked limits, whose outline and power goals are maxima that
+       C lies inside; C's own goals are in its configuration.
+     - The lock check of ``hilo_fhm_c`` and of ``hilo_fhm`` on every CI run
+       (both pass here with the locked set beside the checkout; CI's clean
+       clone has no locked set, and the check then judges nothing).
+   * - DR-40
+     - 2.0's byte-for-byte rebuild would be checked only on full builds,
+       while C's landings edit the shared floorplan, clock-tree and
+       placement scripts.
+     - medium
+     - Once the shared flow reproduced rel20-1's finish DEF, GDS and
+       netlist digests (rb20-1), the digests of 2.0's placed DEF and
+       netlist were recorded from that rebuild and are compared on every CI
+       run; ``make signoff`` compares the finish digests before sign-off.
+     - CI's placed-digest comparison; ``make check-cases``
+       (``digest_bad``: one placed cell moved, the check stops).
+   * - DR-41
+     - Pins at a pitch scaled to the new edge lengths leave the tracks (the
+       pass-through pitch 0.128 x 0.8814 um is no multiple of the 0.064 um
+       M6 track), and 2.0's AHB pins scaled fall below the SRAM row's top.
+     - medium
+     - Every pin on a whole track of its layer, at least two tracks from
+       its neighbour; the bus keeps 0.128 um centred on the SRAM row; the
+       AHB-Lite pins stand upward from the SRAM row's top, their span
+       pressed to fit under the core's top.
+     - The floorplan rules check on C (every signal pin on a whole track,
+       none sharing one; AHB pins above the SRAM row) and its damaged case;
+       the views' check on C's abstract.
+
+Lesser points folded into the plan for derivative C: its die has
+23 x 12 = 276 windows of 10 um, so a DRC draw judges about 56; the outline's
+50 steps are 2.16 um grid steps, 400 placement rows of 0.27 um; C's
+placement density is a setting of its product file; the specification
+states C's outline as the derivative's own requirement beside the block's
+52% frozen with the RTL.

@@ -785,6 +785,9 @@ above the pass-through bus.
 Signals use M2 to M7. The power grid is described in the next section. Well
 taps stand at most 25 um apart, with one at each end of every row piece.
 
+This outline is release 2.0's. Derivative C lays out the same netlist in a
+smaller one of its own (see Derivative C).
+
 Power and IR drop
 =================
 
@@ -973,6 +976,173 @@ and 64-bit word registers (prefetch FIFO, mapper word, gearbox words) and its
 delay monitor keeps five 24-bit time registers; the status copy in both
 clock domains adds about 1,400 flops.
 
+Derivative C
+============
+
+Derivative C is the block in a fifth less area, for a chip floorplan that
+gives the client-to-line mapper less room. It is a second layout of release
+2.0's netlist, not a revision: the RTL, the synthesized netlist, the
+testbench and model, the sign-off constraints and port budgets, the clock,
+gating and scan structure, the spare cells and the pin names are 2.0's, and
+2.0 stays a product, rebuilt byte for byte from the same scripts.
+
+Outline
+-------
+
+The block's own outline stays as frozen with the RTL: 52% of a 2:1 core
+held the synthesized cells and SRAMs (see Floorplan). Derivative C's
+outline is its own requirement, set by the chip that takes it: a die of at
+most 80% of 2.0's 31,711 um2, so at most 25,369 um2, with the long side
+east-west and a ratio of width to height between 1.9 and 2.1, inside the
+same 2.16 um ring. Its core is 50 steps of the 2.16 um grid wide and 50
+high, in steps of 0.432 um and 2.16 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - derivative C
+   * - die
+     - 248.832 x 127.440 um, 31,711 um2
+     - 225.072 x 112.320 um, 25,280 um2 (79.7%), ratio 2.004
+   * - core
+     - 244.512 x 123.120 um
+     - 220.752 x 108.000 um, 400 rows of 0.27 um
+   * - synthesized cells (as scan flops) and SRAMs over the core
+     - 47.8%
+     - 60.3%
+   * - placed cells, taps and SRAMs over the core
+     - 49.6%
+     - 62.5%
+
+The last two rows are the floorplan stage's and the placement report's
+figures for the same netlist (runs rb20-1 and c-1).
+
+Floorplan
+---------
+
+The floorplan is designed for the smaller core from the data flow, not
+scaled from 2.0's. From south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - contents
+   * - lane band
+     - 25.9 um
+     - eight lane tiles of 27.6 um in pin order, lane 0 at the west end,
+       each holding its lane's receiver, elastic buffer and rx reset
+       synchronizer, as in 2.0
+   * - SRAM row
+     - 42 um
+     - the SRAMs in mirrored pairs around channels of 17.712 um:
+       4 x (2 x 16.72 + 17.712) = 204.6 um, centred, which leaves margins
+       of 8.2 um (west) and 7.9 um (east) for the pass-through stages
+   * - north band
+     - 40.1 um
+     - the rest of the core path, the scheduler under the ODU pins and the
+       registers toward the east edge, placed by the tool
+
+The sizes come from 2.0's layout by band (its routed database, rb20-1):
+the lane band's cells take 2,885 um2, the SRAM row's channels and margins
+2,150 um2, and the north band's 4,730 um2. At 2.0's heights C's north band,
+a third lower, would fill 57% and the lane band 47%, so the lane band is one
+2.16 um step lower than 2.0's: its tiles, which keep each Gray pointer
+inside, fill about 51% of it, and the north band about 54%. Against the
+first trial, which kept 2.0's 28 um, the global route found 3 congested
+places instead of 31 and the routed setup came out 15 ps better (trials c-1
+and t2 in the derivative's record). 2.0's
+20 um channels would leave 3.5 um for each margin, where the 264 stage
+flops of a margin, their port buffers and the margin's clock tap need about
+7 um; the channels give up 2.3 um each, and with their transcoder, gearbox
+and store logic (1,805 um2 in 2.0) they fill about 67%. The north band, a
+third lower than 2.0's, fills about 57%. Placement runs at a density of
+0.68, against 2.0's 0.6, since the free area is about 17,300 um2 against
+the cells' 9,200 um2.
+
+The pins keep 2.0's edges and 2.0's order along each edge, each on a whole
+track of its layer with at least two tracks between neighbours:
+
+- lane pins on the south edge, each moved with its lane's tile (27.6 um
+  against 30.6 um), lane 0 at the west end;
+- ODU output and scan pins on the north edge, within its middle 60%, with
+  core_clk and core_rst_n at mid-width;
+- ``pt_in`` on the west edge and ``pt_out`` on the east edge at 2.0's
+  0.128 um pitch (two M6 tracks), each ``pt_out`` level with its ``pt_in``,
+  the bus centred on the SRAM row as in 2.0 (the row stands 2.16 um lower
+  than 2.0's);
+- the AHB-Lite pins on the east edge upward from 1.02 um above the SRAM
+  row's top, as in 2.0, their span pressed from 40.9 um to 38.1 um to stay
+  under the core's top.
+
+``scripts/derived_pins.py`` writes C's pin table from 2.0's
+(``flow/pins_c.tsv``), and the floorplan rules check holds every pin on a
+whole track of its layer.
+
+The clock tree has 2.0's structure: the root above the SRAM row at
+mid-width, a tap in the north band and one in the channel below for each of
+the four channels, and one in each pass-through margin at the bus's height.
+The power grid follows 2.0's rules: M7 straps every 5.4 um feeding the rails
+by stacks, M8 across the core at the same pitch, M9 supply pins every
+10.8 um, and an M7 strap at every row end whose nearest stack of a net
+stands more than 2.7 um in.
+
+Targets
+-------
+
+C's targets, at SS 0.63 V 100 C unless said, beside 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - derivative C
+   * - die area
+     - at most 31,712 um2 (frozen outline)
+     - at most 25,369 um2, ratio 1.9 to 2.1 (goals of ``hilo_fhm_c``)
+   * - setup, both modes
+     - at least +47 ps
+     - at least +47 ps (goal)
+   * - hold at FF, both modes
+     - slack at least 0
+     - slack at least 0
+   * - core_clk insertion, skew, SS and FF
+     - at most 320 ps, 50 ps
+     - at most 320 ps, 50 ps; each rx_clk at most 350 ps, 80 ps
+   * - port registers from the mean core_clk arrival
+     - at most 47 ps
+     - at most 47 ps
+   * - Gray pointer bits, spread, SS and FF
+     - under 700 ps, at most 100 ps
+     - under 700 ps, at most 100 ps
+   * - hold cells
+     - at most 3,600
+     - at most 3,600
+   * - static drop per rail
+     - at most 1.5% (goal)
+     - at most 1.5% (goal)
+   * - workload power
+     - at most 29.4 mW (goal)
+     - at most 29.4 mW (goal)
+   * - SLVT share
+     - at most 25%
+     - at most 25%
+
+Every other target of 2.0 holds for C: the requirements' port budgets and
+latency, DRC and LVS, antenna rules, scan shift through all 32 chains, the
+four-state reset check, spare cells about 1% by unit, and hand-off views
+within 3 ps of the block. The locked limits hold for C as they are, since
+their outline and power goals are maxima that C lies inside; C's own goals
+are in its sign-off configuration, each with its reason. The own checks
+run on C's layout with the same thresholds, and the floorplan rules check
+with C's (utilization 58 to 70%, core height over width 0.4916 within
+0.0255, which is the die's 1.9 to 2.1 at this width, channels of 16 to
+20 um).
+
 RTL freeze
 ==========
 
@@ -993,6 +1163,10 @@ bank loses its feedback mux.
 
 Revisions
 =========
+
+Two products share the netlist: release 2.0 (``hilo_fhm``) in the frozen
+outline, and derivative C (``hilo_fhm_c``) in its own. Each product's
+releases are listed here.
 
 .. list-table::
    :header-rows: 1

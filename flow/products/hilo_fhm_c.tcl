@@ -10,10 +10,13 @@ set core_width 220.752
 set core_height 108.000
 
 # SRAM row
-# Eight SRAMs take 133.76 um of the 220.75 um core; 2.0's 20 um channels
-# would leave 3.5 um for each pass-through margin. The channels give up
-# what the margins need (264 stage flops and their port buffers each).
-set lane_band_height 28.0
+# The lane band is one row-grid step lower than 2.0's: its tiles fill about
+# half of it, and the north band, the densest, gains the step (trial t2
+# against c-1: global-route congestion 3 places against 31, setup +15 ps
+# routed). Eight SRAMs take 133.76 um of the 220.75 um core; 2.0's 20 um
+# channels would leave 3.5 um for each pass-through margin. The channels give
+# up what the margins need (264 stage flops and their port buffers each).
+set lane_band_height 25.92
 set channel_width 17.712
 
 # Pins
