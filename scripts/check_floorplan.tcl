@@ -321,6 +321,64 @@ if {$high_wires} {
     pass "supply shapes at or below $supply_top_layer"
 }
 
+# Rail ends
+# Every end of a row's VDD and VSS rails has a stack of its net (a V1 cut on
+# that rail, from the grid) within half the strap pitch, inside the row.
+set half_pitch [expr {$strap_pitch / 2}]
+array set rail_cuts {}
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "M1"} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            lappend rail_cuts($supply,$y) $x
+        }
+    }
+}
+foreach key [array names rail_cuts] {
+    set rail_cuts($key) [lsort -integer -unique $rail_cuts($key)]
+}
+set far_ends {}
+set rail_ends 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach y [list [$box yMin] [$box yMax]] {
+        foreach supply {VDD VSS} {
+            if {![info exists rail_cuts($supply,$y)]} {
+                continue
+            }
+            set inside [lmap x $rail_cuts($supply,$y) {
+                if {$x < [$box xMin] || $x > [$box xMax]} {continue}
+                set x
+            }]
+            foreach end [list [$box xMin] [$box xMax]] {
+                incr rail_ends
+                set nearest [expr {[llength $inside] ? [tcl::mathfunc::min {*}[lmap x $inside {expr {abs($x - $end)}}]] : "none"}]
+                if {$nearest eq "none" || [um $nearest] > $half_pitch} {
+                    lappend far_ends [format "%s rail at y %.2f, end x %.3f: %s" $supply [um $y] [um $end] \
+                        [expr {$nearest eq "none" ? "no stack" : [format "nearest stack %.2f um" [um $nearest]]}]]
+                }
+            }
+        }
+    }
+}
+if {$rail_ends == 0} {
+    fail "no rail with a stack of VDD or VSS found"
+} elseif {[llength $far_ends]} {
+    fail "[llength $far_ends] of $rail_ends rail ends have no stack within $half_pitch um, first [lindex $far_ends 0]"
+} else {
+    pass "every rail end ($rail_ends) has a stack of its net within $half_pitch um"
+}
+
 # Scan chains
 set chain_length_limit 700
 set synchronizer_first_stage {(^|[./])meta(\\?\[[0-9]+\\?\])?(\$|$)}

@@ -1,6 +1,7 @@
 # Placed design with one SRAM turned upright, another moved 3 um into its channel
 # (narrower than either product's least), one pass-through pin moved, one bus
-# pin put between two tracks and one scan chain cut
+# pin put between two tracks, the VDD stacks near the core's west side taken
+# out and one scan chain cut
 source [file join [file dirname [info script]] .. .. .. flow settings.tcl]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -55,6 +56,21 @@ foreach bpin [[$block findBTerm hwrite] getBPins] {
 set bpin [odb::dbBPin_create [$block findBTerm hwrite]]
 odb::dbBox_create $bpin $layer {*}$area
 $bpin setPlacementStatus FIRM
+
+# No VDD stack within 6 um of the core's west side
+set west_limit [expr {[[$block getCoreArea] xMin] + 6 * [$block getDbUnitsPerMicron]}]
+set removed_stacks 0
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach sbox [$swire getWires] {
+        if {[$sbox isVia] && [lindex [$sbox getViaXY] 0] < $west_limit} {
+            odb::dbSBox_destroy $sbox
+            incr removed_stacks
+        }
+    }
+}
+if {$removed_stacks == 0} {
+    error "no VDD via near the core's west side to take out"
+}
 
 # Chain 5 skips a flop: the one at position 10 takes its scan input from position 12
 set chain_list [open $scan_chain_file]

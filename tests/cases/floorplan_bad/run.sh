@@ -12,7 +12,7 @@ if CHECK_DEF=$damaged openroad -no_init -no_splash -exit scripts/check_floorplan
     exit 1
 fi
 grep '^FAIL' "$log"
-for expected in 'pair 1 oriented' 'pair 3 channel' 'pt_out pins not level' 'pins off the tracks' 'chain 5 breaks before'; do
+for expected in 'pair 1 oriented' 'pair 3 channel' 'pt_out pins not level' 'pins off the tracks' 'rail ends have no stack' 'chain 5 breaks before'; do
     if ! grep -q "^FAIL.*$expected" "$log"; then
         echo "floorplan_bad: no failure for '$expected'"
         exit 1
