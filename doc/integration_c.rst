@@ -126,7 +126,40 @@ than in 2.0, so the bus runs 2.112 um lower than 2.0's (34.384 to 68.048 um).
 
 CLOCKS_C
 
-POWER_C
+Power
+=====
+
+The supply pins are the top layer of C's grid: 1.6 um M9 straps running
+north to south over the core, from y = 2.151 um to 110.960 um (VDD) and to
+110.169 um (VSS), a VDD and VSS pair every 10.8 um as in 2.0.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - straps
+     - width
+     - strap centres, x (um)
+   * - VSS
+     - M9
+     - 21
+     - 1.6 um
+     - 4.86 + 10.8 k, k = 0 to 20 (4.86 to 220.86)
+   * - VDD
+     - M9
+     - 20
+     - 1.6 um
+     - 10.26 + 10.8 k, k = 0 to 19 (10.26 to 215.46)
+
+Below the pins the grid has 2.0's levels and pitches: the cells' M1 rails,
+0.288 um M7 straps with VDD and VSS alternating every 2.7 um and 13 more at
+row ends, and 1.6 um M8 straps alternating every 2.7 um. The drop figure
+assumes that every M9 strap is fed, so the top must join all 41. The
+block's share of the chip's drop budget is 2.0's: 3% of 0.63 V, 18.9 mV on
+each of VDD and VSS, counted from these pins. C1.0's static drop is
+RELC_IR at the typical corner's 0.7 V, with the block drawing RELC_POWER in
+the bench workload (RELC_SIGNOFF).
 
 Routing over the block
 ======================

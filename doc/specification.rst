@@ -1088,7 +1088,14 @@ the four channels, and one in each pass-through margin at the bus's height.
 The power grid follows 2.0's rules: M7 straps every 5.4 um feeding the rails
 by stacks, M8 across the core at the same pitch, M9 supply pins every
 10.8 um, and an M7 strap at every row end whose nearest stack of a net
-stands more than 2.7 um in.
+stands more than 2.7 um in. In C's first layout (c-1) three such straps fell
+on a regular strap of their own net that overhangs a channel's east row end;
+the grid builder merged each pair and dropped the new strap's stacks, and
+sign-off read a static drop of 3.23% on VSS at the east end of channel 3's
+lowest rows. A row-end strap now passes such a strap, and any row-end strap
+already placed, 0.3 um beyond it, and the floorplan rules check holds every
+rail end of both products to a stack of its net within half the strap
+pitch.
 
 Targets
 -------

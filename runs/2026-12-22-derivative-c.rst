@@ -145,7 +145,62 @@ insertion 9.8 ps lower at SS; its FF core_clk skew is 4.2 ps higher, well
 inside 50 ps. c-1's setup shortfall at placement was gone after the clock
 tree stage's repair in both trials.
 
-C_SIGNOFF_1
+Sign-off of c-1 and the power grid
+----------------------------------
+
+c-1 went through the sign-off command (so_c1, ``make signoff-c`` on the
+routed c-1): lock, size, design, placement, structure, grid, LVS,
+crossings, parasitics, electrical, slack (48 of 48), corners, RTL, macros,
+equivalence, bench (18 of 18), routing, coverage, power, gate simulation,
+DRC (the default draw of 56 of the 276 windows) and mutants passed, and the
+static drop failed:
+
+::
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 3.2287 % (at most 3), 22.6 mV at clkbuf_1_0__f__11198_ (196.776, 30.24)
+
+Points over 1.5% stood at two places only: VSS at the east end of channel
+3's lowest rows (22.6 mV, rising along the rail from 10 mV 4 um in) and VDD
+at the east end of channel 2's (13.5 mV). Both are row ends where the grid
+stage had asked for a row-end strap, and neither strap was in the routed
+DEF. At each, a regular strap of the same net (VSS at 197.2 um, VDD at
+145.9 um and 216.1 um) overhangs the row end, so it counts as no stack of
+the row, and the row-end strap, 0.1 um clear of the end, came 2 nm from it
+or on top of it. The grid builder merged the two and dropped the new one
+with its stacks. In 2.0 the nearest such pair stood 0.23 um apart and both
+straps were built.
+
+The grid stage now moves a row-end strap past any strap of its own net that
+overlaps it or stands less than 0.1 um from it, and past any row-end strap
+of the other net already placed, 0.3 um beyond as for the other net's
+regular straps (2ec1dd1). C's straps moved to 196.612 um (VSS), 145.312 um
+(VDD, with VSS to 144.724 um) and 216.688 um (VDD); 2.0's grid database is
+byte for byte rel20-1's. The floorplan rules check now holds every end of
+every row's rails to a stack of the rail's net within half the strap pitch;
+on t2's layout it finds 244 of 4,800 rail ends without one, and on c-3 none.
+
+c-3 is t2 with the grid change, routed to the end (make finish-c at
+2ec1dd1): setup +95.9 ps and hold +5.2 ps on the finish stage's extraction,
+core_clk 289.1 ps / 32.6 ps at SS and 191.0 ps / 26.2 ps at FF, 60,302
+cells. The static drop (so_c3_ir, ``--only ir``): VDD 0.80% (5.58 mV at a
+leaf buffer of the south tap of channel 0), VSS 0.94% (6.58 mV at a leaf
+buffer of the east margin's tap), against the goal of 1.5%. A first release build of 2ec1dd1 was stopped when its sign-off of C
+failed one item of the electrical check:
+
+::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+The clock-tree stage's setup repair had taken core_rst_n's port buffer out
+and wired the port to the two reset synchronizer stages, two AND gates and a
+new buffer. c-1's placement had not drawn that repair. The clock-tree and
+routing stages now end their repair by giving a buffer back to every input
+port that meets a cell other than a buffer, delay cell or inverter, and to
+every output port driven by such a cell, and hold it against later repair.
+On 2.0's layout they find none (its clock-tree database equals rel20-1's);
+on C's they restore core_rst_n's. C4_RESULT
 
 Pictures of t2 by unit and of its core_clk tree are as those of the release
 build (``doc/c_layout_units.png``, ``doc/c_core_clk_tree.png``): the lane

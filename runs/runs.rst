@@ -420,3 +420,44 @@ without the SRAMs (5,617.9 um2 for the eight).
      - router 0; 0 judged in the default draw and two seed draws (141 windows)
      - 60,082
      - 9,764
+   * - rb20-1
+     - 2026-12-22-derivative-c
+     - GDS, 2.0 rebuilt by the flow shared with derivative C (3b847ce)
+     - +124.5 (extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - router 0; finish DEF, GDS and netlist digests equal to rel20-1's
+     - 60,082
+     - 9,764
+   * - c-1 (so_c1)
+     - 2026-12-22-derivative-c
+     - GDS, derivative C, lane band 28 um; sign-off stopped after 26 checks
+     - +84.8 (extracted)
+     - 0
+     - +6.1 (FF)
+     - 0 (31 congested places in the first global route)
+     - router 0; 0 judged in the default draw; static drop VSS 3.23% (fails)
+     - 60,406
+     - 9,718
+   * - t2 of derivative C
+     - 2026-12-22-derivative-c
+     - GDS, lane band 25.92 um
+     - +99.9 (extracted)
+     - 0
+     - +5.2 (FF)
+     - 0 (3 congested places in the first global route)
+     - router 0
+     - 60,316
+     - 9,739
+   * - c-3 (so_c3_ir)
+     - 2026-12-22-derivative-c
+     - GDS, t2 with the row-end straps mended (2ec1dd1)
+     - +95.9 (extracted)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - router 0; static drop VDD 0.80%, VSS 0.94%
+     - 60,302
+     - 9,736
+RUNS_RELC

@@ -22,21 +22,65 @@ ends of the SRAM row), clock gates and buffers (black) and spare cells
 (magenta), with the SRAMs in pale blue. The right one shows the supply
 straps over the cells.
 
-**Status: signed off, release 2.0.** Release 2.0 rebuilds the block from
-all layers with the function of 1.2 in its RTL (`GROUP_MODE` value 3 and
-ID 0x4846_4D02), pin-compatible with 1.1. From a clean checkout of commit
-b5931e3, `make signoff` gives SIGNOFF PASS, 28 checks passed (signoff-8), every own
-check passes, and the release run gives SIGNOFF PASS with all 18 recorded figures held (release-4). The
-margins that 1.1 gave away are taken back at their causes
-(`runs/2026-12-21-release-2-0-causes.rst`).
+**Status: two products signed off.** Release 2.0 (`hilo_fhm`) keeps the
+outline frozen with the RTL, 248.832 x 127.440 um, and is rebuilt byte for
+byte by the shared flow: from a clean checkout of commit RELC_COMMIT its
+finish DEF, GDS and netlist equal the digests of 2.0's release record and
+`make signoff` gives SIGNOFF PASS (RELC_SO20). Derivative C (`hilo_fhm_c`)
+is the same netlist in a die a fifth smaller, 225.072 x 112.320 um, for a
+chip floorplan that gives the mapper less area; release C1.0 gives SIGNOFF
+PASS from the same checkout (RELC_SOC) and under the release bars
+(RELC_REL). Every own check passes on both layouts.
 
-<img src="doc/core_clk_tree.png" width="60%" alt="core_clk nets of release 2.0 over the SRAM row">
+<img src="doc/core_clk_tree.png" width="49%" alt="core_clk nets of release 2.0 over the SRAM row"> <img src="doc/c_core_clk_tree.png" width="44%" alt="core_clk nets of derivative C over the SRAM row">
 
-The picture shows every core_clk net of 2.0, from the mux above the SRAM row
-through the trunk and the ten taps to the registers, with the SRAMs in pale
-blue.
+The pictures show every core_clk net of 2.0 (left) and of C (right, to the
+same scale), from the mux above the SRAM row through the trunk and the ten
+taps to the registers, with the SRAMs in pale blue.
 
-## Targets and results
+<img src="doc/c_layout_units.png" width="49%" alt="Derivative C placement by unit: lane tiles along the south edge, SRAM row with narrower channels, north band"> <img src="doc/c_layout_routed.png" width="49%" alt="Derivative C routed, with the M7 and M9 supply straps">
+
+Derivative C by unit (left, colours as above) and routed (right).
+
+## Products
+
+| | release 2.0 | derivative C |
+|---|---|---|
+| sign-off configuration | `signoff/hilo_fhm.toml` (`hilo_fhm`) | `signoff/hilo_fhm_c.toml` (`hilo_fhm_c`) |
+| product file of the flow | `flow/products/hilo_fhm.tcl` | `flow/products/hilo_fhm_c.tcl` |
+| die | 248.832 x 127.440 um, 31,711 um2 | 225.072 x 112.320 um, 25,280 um2 (79.7%) |
+| SRAM channels, lane band | 20 um, 28 um | 17.712 um, 25.92 um |
+| make targets | `make signoff`, `checks`, `handoff`, ... | the same with `-c`: `make signoff-c`, `checks-c`, `handoff-c`, ... |
+| build folder | `build/hilo_fhm/` | `build/hilo_fhm_c/` |
+| release | 2.0 (b5931e3), rebuilt to its digests | C1.0 (RELC_COMMIT) |
+
+Both configurations include the block's locked limits
+(`signoff/hilo_fhm.limits.toml`) and the shared part
+(`signoff/hilo_fhm_shared.toml`: modes, SRAM model, scan, crossings,
+coverage); each adds its own files and goals. Synthesis (`build/synth`) is
+shared, since the netlist is the same.
+
+## Targets and results of derivative C
+
+Every figure below comes from one build of commit RELC_COMMIT from a clean
+checkout with an empty build folder (see Releases): C's layout RELC_LAYOUT,
+its sign-off run RELC_SOC (both modes, SS and FF, extracted parasitics, 5%
+OCV), the own checks on it (`make checks-c`), its hand-off views' check
+and the release run RELC_REL. `runs/2026-12-22-release-c1-0.rst` is the
+record, and `runs/2026-12-22-derivative-c.rst` the record of the flow
+change and of C's trials.
+
+C_TARGETS_TABLE
+
+## Release 2.0 against derivative C
+
+Both from the same checkout of RELC_COMMIT: 2.0's layout equals rel20-1
+(its three finish digests match), and its sign-off RELC_SO20 gives the same
+figures as signoff-8.
+
+C_VS_20_TABLE
+
+## Targets and results of release 2.0
 
 Every figure below comes from one build of commit b5931e3 from a
 clean checkout with an empty build folder (`make signoff THREADS=8
@@ -124,6 +168,44 @@ The causes and every trial are in `runs/2026-12-21-release-2-0-causes.rst`.
 - Sign-off goals. Setup at least 47 ps, static drop at most 1.5%, power at
   most 29.4 mW, each with its reason in `signoff/hilo_fhm.toml`.
 
+## What derivative C changed
+
+The flow change, the rebuild of 2.0 and C's trials are in
+`runs/2026-12-22-derivative-c.rst`; C's floorplan is derived in the
+specification, section Derivative C.
+
+- One flow, two products. What differs (outline, lane band, SRAM channel,
+  pin table, placement density, clock-tree channel count, grid pitches and
+  the floorplan rules check's thresholds) is read from one product file
+  each; stages, stamps, reports and views sit under `build/PRODUCT`, and
+  synthesis is shared. The shared flow rebuilds 2.0 to the finish digests of
+  its release record, and CI compares 2.0's placed DEF and netlist with the
+  digests taken from that rebuild (`flow/products/hilo_fhm.digests`).
+- C's floorplan. SRAM channels of 17.712 um, which leave 8.2 um and 7.9 um
+  for the pass-through margins; the lane band one 2.16 um step lower than
+  2.0's, which gives the north band 40.1 um; placement density 0.68. The
+  first trial, c-1, kept 2.0's lane band: its global route found 31
+  congested places in the north band's lowest rows against 3 for t2, and
+  its routed setup came out 15 ps lower.
+- Pins. `scripts/derived_pins.py` writes C's pin table from 2.0's: each edge
+  in 2.0's order, every pin on a whole track of its layer, two tracks apart
+  at least, the AHB-Lite pins above the SRAM row, the bus centred on it.
+- Power grid. In C three row-end straps fell on a regular strap of their own
+  net that overhangs a channel's east row end; the grid builder merged them
+  and dropped their stacks, and c-1's sign-off read 3.23% of static drop on
+  VSS. Such a strap is now passed, 2.0's grid is unchanged, and the
+  floorplan rules check holds every rail end of both products to a stack
+  within 2.7 um.
+- Own checks. The floorplan rules check takes its thresholds from the
+  product file and checks that every pin stands on a whole track and every
+  rail end has a stack; the digest check fails on a damaged placement, and
+  the rules check on damaged placements of both products, in `make
+  check-cases`.
+- The ECO stage found a grid cut beside a V1 marker only in the marker's own
+  one-micron bin; a cut that crosses a bin edge stopped C's first layout.
+  The lookup now searches the neighbouring bins too (2.0's ECO database is
+  unchanged).
+
 ## Power
 
 The sign-off power run of each release, on the same workload (the
@@ -142,6 +224,7 @@ by kind of cell are in the causes record and in
 | 1.1 | 4f788a3 (tag `v1.1`) | a397a73 | signoff-5, release-2 | `runs/2026-12-21-release-1-1.rst` |
 | 1.2 | 07b4f7b (tag `v1.2`) | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
 | 2.0 | 2633cf6 (tag `v2.0`) | b5931e3 | signoff-8, release-4 | `runs/2026-12-21-release-2-0.rst` |
+| C1.0 (derivative C) | RELC_TAGCOMMIT (tag `c1.0`) | RELC_COMMIT, with 2.0 rebuilt there to its digests | RELC_SOC, RELC_REL; 2.0: RELC_SO20 | `runs/2026-12-22-release-c1-0.rst` |
 
 Release 2.0 was built from a clone of this repository at b5931e3 with an
 empty build folder: `make signoff THREADS=8 SIGNOFF_JOBS=7
@@ -152,9 +235,22 @@ signoff-8 once the layout stood, then `make formal THREADS=2`, and last
 nothing else beside it (release-4). The commits after it change documents
 and records only.
 
+Release C1.0 was built from a clone of this repository at RELC_COMMIT with
+an empty build folder: `make synth THREADS=8`, then side by side `make
+signoff THREADS=8 SIGNOFF_JOBS=7` (2.0's layout, its digest check,
+RELC_SO20 and 2.0's own checks) and `make signoff-c THREADS=8
+SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` (C's layout, RELC_SOC and C's own
+checks), then `make handoff-c THREADS=4`, `make handoff THREADS=4`, `make
+check-cases THREADS=4` and `make formal THREADS=2`, and last `signoff run
+signoff/hilo_fhm_c.toml --release -j 8` with its own `--out` and nothing
+else beside it (RELC_REL). The commits after it change documents and
+records only.
+
 A tag does not travel with the landed branch, so this table names each
-release's commit. Release 2.0 builds from its own commit with `git checkout
-b5931e3` and `make signoff THREADS=8`, release 1.2 with `git
+release's commit. Both products build from the main line: `make signoff
+THREADS=8` rebuilds 2.0 and stops unless its finish digests match, and
+`make signoff-c THREADS=8` builds C1.0. Release 2.0 also builds from its own
+commit with `git checkout b5931e3` and `make signoff THREADS=8`, release 1.2 with `git
 checkout a827959`, release 1.1 with `git checkout a397a73` and release 1.0
 with `git checkout a0100d0` and `make handoff THREADS=6`. Run at the older
 commits today, the sign-off command's lock check fails, because it compares
@@ -164,8 +260,10 @@ Each older release's verdict is therefore the one in its record.
 
 ## Hand-off views
 
-`make handoff` writes the views of the routed block into `build/handoff`
-and then checks them (`make handoff-check`):
+`make handoff` writes the views of 2.0's routed block into
+`build/hilo_fhm/handoff` and `make handoff-c` those of derivative C into
+`build/hilo_fhm_c/handoff`; each then checks them against its own layout
+(`make handoff-check`, `make handoff-check-c`):
 
 | view | file |
 |---|---|
@@ -179,9 +277,11 @@ and then checks them (`make handoff-check`):
 The check holds the LEF to the routed DEF, reads each Liberty file into the
 timer, and compares every interface port's setup, hold and clock-to-output
 arc with the block's own extracted timing within 3 ps. The integration
-notes (`doc/integration.rst`) give the pin map, the clock arrivals for
-balancing at the top, the port budgets, the power pins and the block's
-share of the drop budget.
+notes give the pin map, the clock arrivals for balancing at the top, the
+port budgets, the power pins and the block's share of the drop budget: 
+`doc/integration.rst` for 2.0 and `doc/integration_c.rst` for what differs
+in derivative C. Both products' views name the macro `hilo_fhm`, since the
+netlist is the same.
 
 ## Building and testing
 
@@ -189,24 +289,31 @@ The test command, which CI runs on every landing:
 
     .ci/run
 
-It runs the sign-off command's lock, design, bench, mutant and coverage
-checks of `hilo_fhm` on the RTL, which holds the change of 1.2, then the
-flow through global placement, the equivalence check of the placed netlist
-against the RTL, the sign-off command's early checks on the placed design,
-and the floorplan and scan rules check. `make signoff-ci` runs the same.
+It runs the sign-off command's lock and design checks of `hilo_fhm_c`, and
+beside the layout work the lock, design, bench, mutant and coverage checks
+of `hilo_fhm` on the RTL. It synthesizes once and places both products side
+by side, compares 2.0's placed DEF and netlist with their recorded digests,
+and runs for each product the equivalence check of its placed netlist
+against the RTL, the sign-off command's early checks on its placed design,
+and the floorplan and scan rules check with its own thresholds. On a clean
+clone with an empty HOME it took CI_TIME. `make signoff-ci` runs the same.
 
 | target | what it does |
 |---|---|
-| `make signoff` | synthesis to GDS, one sign-off run of `hilo_fhm` with `SIGNOFF_JOBS` workers (`SIGNOFF_FLAGS=--record` records it in `runs/signoff.csv`, log in `build/signoff_hilo_fhm.log`), then `make checks` |
+| `make signoff` | synthesis to GDS of 2.0, the finish digests' check (`make digests`), one sign-off run of `hilo_fhm` with `SIGNOFF_JOBS` workers (`SIGNOFF_FLAGS=--record` records it in `runs/signoff.csv`, log in `build/hilo_fhm/signoff.log`), then `make checks` |
+| `make signoff-c` | the same for derivative C (`hilo_fhm_c`), without a digest check; any target with `-c` serves C |
+| `make digests`, `make placed-digests` | 2.0's finish DEF, GDS (dates zeroed) and netlist, or its placed DEF and netlist, against `flow/products/hilo_fhm.digests`; each stops on a mismatch |
+| `make check-placed` | the floorplan and scan rules check on the placed design, with the product's thresholds |
 | `make checks` | own checks: clock insertion and skew (gated and free sinks apart, port registers against the mean), Gray-bus report, SLVT share, hold-cell count, scan shift through all 32 chains with the spares named, four-state reset check |
 | `make handoff` | the hand-off views of the layout and their check |
 | `make formal` | proof of the elastic buffer at depths 6 and 12, and its fault cases |
-| `make check-cases` | each own check and the views' check on a damaged input, where it must fail |
+| `make check-cases` | each own check and the views' check on a damaged input, where it must fail; the floorplan rules check on damaged placements of both products, and the digest check on a damaged placed DEF |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make sim` | the RTL testbench's default run |
 
 Stages (`make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`,
-`finish`) redo themselves when the content of their inputs changes.
+`finish`, and each with `-c`) redo themselves when the content of their
+inputs changes, each product's in its own folder.
 Synthesis and layout run at eight threads whatever `THREADS` says
 (`LAYOUT_THREADS`), so that a build repeats byte for byte. `build/` may be
 a link to a scratch folder.
@@ -224,11 +331,11 @@ on the machine, with the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | the RTL, one module per file; top `hilo_fhm` |
 | `tb/`, `model/`, `sim/` | the top-level testbench, its reference model, simulation models of the SRAM, the clock gate and the clock mux cell |
 | `constraints/` | SDC for the `func` and `shift` sign-off modes and for the flow |
-| `flow/` | layout stages: floorplan (with 1.1's pin table), power grid, placement with scan, clock tree, routing, ECO, finish, hand-off views |
+| `flow/` | layout stages: floorplan, power grid, placement with scan, clock tree, routing, ECO, finish, hand-off views; `flow/products/` with each product's settings and 2.0's digests; the pin tables of 2.0 (1.1's) and of C |
 | `tools/` | everything that names the four team tools |
-| `scripts/` | own checks: floorplan and scan rules, clock insertion and skew, Gray-bus report, SLVT share, hold-cell count, hand-off views; the power table of two sign-off runs; the pin table of a routed DEF |
+| `scripts/` | own checks: floorplan and scan rules, clock insertion and skew, Gray-bus report, SLVT share, hold-cell count, hand-off views, layout digests; the power table of two sign-off runs; the pin table of a routed DEF and C's pin table derived from 2.0's; the DRC window map of a layout's draws |
 | `tests/` | scan-shift and reset simulations, the elastic buffer's proof, damaged inputs for each own check |
-| `signoff/` | the sign-off configuration `hilo_fhm` and the locked limits |
+| `signoff/` | the sign-off configurations `hilo_fhm` and `hilo_fhm_c`, their shared part and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 
