@@ -385,7 +385,7 @@ and their runs are those of 1.2's release build of a827959.
      - The check's thresholds come from each product's file. CI runs the
        equivalence check, the early checks and the rules check on C's
        placement too.
-     - CI_RUN_C; ``make check-cases``, where the rules check fails on
+     - CI on 2ca9841 and 314332c (equivalence, early and rules checks of both placements); ``make check-cases``, where the rules check fails on
        damaged copies of both products' placements (an SRAM turned, another
        moved into its channel, a pass-through pin moved, a bus pin off its
        track, a chain cut), each against its own thresholds.
@@ -397,7 +397,7 @@ and their runs are those of 1.2's release build of a827959.
      - Each product has its own stamp, layout, report and hand-off folders
        under ``build/PRODUCT``, synthesis shared. CI synthesizes once and
        places both products side by side.
-     - CI_TIME_C
+     - CI on a clean clone of 314332c: 886 s with both placements side by side, beside the release build's sign-off runs (release record of C1.0)
    * - DR-39
      - A new locked limits file for C would fail every landing's lock check
        until copied, and 2.0's own commit b5931e3 would fail its lock check

@@ -18,7 +18,9 @@ every pin, clock arrival and budget of 1.1. Release 2.0 rebuilds the layout
 from all layers and keeps the pins and the outline of 1.1, but not the clock
 arrivals (see Revision 2.0).
 What the ports carry is specified in the interface document, and how the
-block works in the specification.
+block works in the specification. Derivative C, the same netlist in a smaller die, has notes
+of its own (``doc/integration_c.rst``) for what differs: outline, pins,
+clock arrivals and supply straps.
 
 Revision 1.2
 ============
@@ -810,7 +812,8 @@ What was run
        port-register offsets
    * - checks on rel20-1 (``make checks`` in the same build)
      - the clock report above, and the Gray-bus report, whose worst pointer
-       path is 204.5 ps at SS and 94.8 ps at FF with a spread of at most
+       path is 223.2 ps at SS and 104.0 ps at FF (lane 7; earlier editions gave
+       lane 6's 204.5 ps and 94.8 ps) with a spread of at most
        61.2 ps and 26.6 ps, against limits of 700 ps and 100 ps. The SLVT
        share, hold-cell count, scan-shift and reset checks passed as well.
    * - signoff-8 (the sign-off run of the same build)

@@ -13,9 +13,9 @@ document; how the block works, and C's floorplan, in the specification
 is the same for both, such as the resets, the port budgets and the spare
 cells; this page gives what differs.
 
-Every figure here comes from C1.0's layout, run RELC_LAYOUT, built from
-commit RELC_COMMIT with ``make signoff-c``, from the own checks on it
-(``make checks-c``) or from its sign-off run RELC_SIGNOFF, unless the text
+Every figure here comes from C1.0's layout, run relc-1, built from
+commit 314332c with ``make signoff-c``, from the own checks on it
+(``make checks-c``) or from its sign-off run signoff-c1, unless the text
 names another run.
 
 Outline
@@ -124,7 +124,109 @@ end; lane 0's last pin stands 0.94 um from its tile's east end.
 The pass-through bus is centred on the SRAM row, which stands 2.16 um lower
 than in 2.0, so the bus runs 2.112 um lower than 2.0's (34.384 to 68.048 um).
 
-CLOCKS_C
+Clocks
+======
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, so the top should balance each clock to C's means, which differ
+from 2.0's: at SS a core_clk edge reaches C's registers on average
+252.3 ps after the core_clk pin (2.0: 255.9 ps), at FF 163.5 ps (2.0: 167.0 ps).
+A top balanced for 2.0 must therefore re-time with C's views. The means,
+insertion delays and skews below come from the clock report in the
+functional mode, as for 2.0 (mean midway between each register's early and
+late arrival, insertion the latest late arrival, skew the spread of the late
+arrivals, in ps from the clock pin; core_clk's sinks include the eight SRAM
+clock pins).
+
+.. list-table:: Clock report, functional mode (checks on relc-1)
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS mean
+     - SS insertion
+     - SS skew
+     - FF mean
+     - FF insertion
+     - FF skew
+   * - core_clk
+     - 9830 flops, 8 SRAMs
+     - 252.3
+     - 288.4
+     - 34.3
+     - 163.5
+     - 189.9
+     - 26.7
+   * - rx_clk_0
+     - 386 flops
+     - 150.8
+     - 170.9
+     - 10.1
+     - 95.5
+     - 108.9
+     - 13.5
+   * - rx_clk_1
+     - 386 flops
+     - 145.0
+     - 161.8
+     - 9.6
+     - 91.3
+     - 101.8
+     - 8.6
+   * - rx_clk_2
+     - 386 flops
+     - 142.2
+     - 162.4
+     - 14.8
+     - 89.8
+     - 106.4
+     - 17.4
+   * - rx_clk_3
+     - 386 flops
+     - 142.9
+     - 160.9
+     - 12.4
+     - 91.7
+     - 106.3
+     - 17.8
+   * - rx_clk_4
+     - 386 flops
+     - 166.2
+     - 183.2
+     - 8.9
+     - 103.8
+     - 113.9
+     - 4.4
+   * - rx_clk_5
+     - 386 flops
+     - 151.6
+     - 170.2
+     - 14.0
+     - 95.7
+     - 108.1
+     - 11.8
+   * - rx_clk_6
+     - 386 flops
+     - 146.4
+     - 164.8
+     - 12.4
+     - 92.4
+     - 105.8
+     - 11.4
+   * - rx_clk_7
+     - 386 flops
+     - 145.9
+     - 163.2
+     - 10.6
+     - 91.8
+     - 103.8
+     - 9.9
+
+hclk is reported by the sign-off command's clock check and the finish
+stage's report (signoff-c1 passes every clock item); the own clock report
+judges core_clk and the lane clocks. In shift, scan_clk reaches every domain
+through its clock mux with the lane and bus muxes evened out to the core
+registers' mean, as in 2.0.
 
 Power
 =====
@@ -158,8 +260,8 @@ row ends, and 1.6 um M8 straps alternating every 2.7 um. The drop figure
 assumes that every M9 strap is fed, so the top must join all 41. The
 block's share of the chip's drop budget is 2.0's: 3% of 0.63 V, 18.9 mV on
 each of VDD and VSS, counted from these pins. C1.0's static drop is
-RELC_IR at the typical corner's 0.7 V, with the block drawing RELC_POWER in
-the bench workload (RELC_SIGNOFF).
+0.81% on VDD (5.66 mV) and 0.94% on VSS (6.58 mV) at the typical corner's 0.7 V, with the block drawing 28.86 mW in
+the bench workload (signoff-c1).
 
 Routing over the block
 ======================
@@ -169,6 +271,41 @@ M9 only supply. The abstract closes M1 to M7 over the whole die and M8 over
 the block's M8 straps and vias, so the top should add a signal routing
 blockage on M8 and M9 over the block's outline.
 
-VIEWS_C
+Hand-off views
+==============
 
-WHAT_RAN_C
+``make handoff-c`` writes C's views into ``build/hilo_fhm_c/handoff``, made
+as 2.0's are (see 2.0's integration notes, section Hand-off views): the GDS
+with the SRAM cells empty, the abstract ``hilo_fhm.lef`` with C's outline,
+pins and supply straps, the Liberty views ``hilo_fhm_slow.lib`` and
+``hilo_fhm_fast.lib`` (each written in a session with one corner loaded, from
+the functional constraints without the input driving cell), the netlist and
+parasitics, the mode constraints and the Gray-bus report. The constraints
+are 2.0's files, since the port budgets are the same. The views' check then
+holds the abstract to C's routed DEF and compares every interface arc of
+each Liberty view with the block's own extracted timing within 3 ps:
+the largest difference was 1.7 ps at SS and 0.9 ps at FF, both in the late clock-to-output of hrdata[11], against 3 ps.
+
+What was run
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it gives here
+   * - relc-1 (C's layout in the release build of C1.0, ``make
+       signoff-c THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` on a clean
+       checkout of commit 314332c)
+     - the pins, the supply straps and the layout
+   * - checks on relc-1 (``make checks-c`` in the same build)
+     - the clock report, the Gray-bus report, the SLVT share, the hold-cell
+       count, scan shift and the reset check
+   * - signoff-c1 (the sign-off run of the same build)
+     - the slack, the static IR drop and the block's power
+   * - the views' check on relc-1 (``make handoff-c THREADS=4`` in the
+       same build)
+     - the largest difference between C's timing models and the block
+
+No top level exists yet, so nothing here has been timed flat with the chip,
+nor has the merged GDS with the SRAM layouts been checked.

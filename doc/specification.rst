@@ -491,7 +491,7 @@ both modes (so_t1).
      - at most 202.7 ps and 19.3 ps at SS, 128.4 ps and 21.4 ps at FF
    * - Gray pointer bit path
      - 700 ps
-     - at most 204.5 ps at SS, 94.8 ps at FF
+     - at most 223.2 ps at SS, 104.0 ps at FF (lane 7)
    * - Gray pointer spread
      - 100 ps
      - at most 61.2 ps at SS, 26.6 ps at FF
@@ -994,8 +994,9 @@ held the synthesized cells and SRAMs (see Floorplan). Derivative C's
 outline is its own requirement, set by the chip that takes it: a die of at
 most 80% of 2.0's 31,711 um2, so at most 25,369 um2, with the long side
 east-west and a ratio of width to height between 1.9 and 2.1, inside the
-same 2.16 um ring. Its core is 50 steps of the 2.16 um grid wide and 50
-high, in steps of 0.432 um and 2.16 um:
+same 2.16 um ring. Its core is 108 um high, 50 steps of the 2.16 um row
+grid (400 placement rows), and 220.752 um wide, 511 steps of the 0.432 um
+column grid:
 
 .. list-table::
    :header-rows: 1
@@ -1014,10 +1015,11 @@ high, in steps of 0.432 um and 2.16 um:
      - 60.3%
    * - placed cells, taps and SRAMs over the core
      - 49.6%
-     - 62.5%
+     - 62.4%
 
 The last two rows are the floorplan stage's and the placement report's
-figures for the same netlist (runs rb20-1 and c-1).
+figures for the same netlist (runs rb20-1 and relc-1). The sign-off
+command's own utilization of relc-1 is 64.8% (signoff-c1).
 
 Floorplan
 ---------
@@ -1193,6 +1195,9 @@ releases are listed here.
    * - 2.0
      - function of 1.2 unchanged (``GROUP_MODE`` value 3, ID 0x4846_4D02), new layout from all layers, AND-OR clock muxes
      - b5931e3
+   * - C1.0 (derivative C)
+     - 2.0's netlist in a die of 225.072 x 112.320 um (derivative C's own outline), its own floorplan and pins; 2.0 rebuilt at the same commit to its digests
+     - 314332c
 
 Release 1.2 is a metal-only revision. The RTL, the scripts and the layout of
 1.1 stay as they are, and the change is a patch to a copy of the RTL with a

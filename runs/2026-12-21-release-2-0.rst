@@ -135,10 +135,10 @@ The own checks of the same build (``make checks`` after signoff-8):
      - 6.2 ps at SS, 6.8 ps at FF
      - 7.3 ps, 3.6 ps
    * - Gray pointer bit path, spread at SS
-     - 204.5 ps, 61.2 ps
+     - 223.2 ps, 61.2 ps (corrected from lane 6's 204.5 ps; see below)
      - 526.7 ps, 118.8 ps
    * - Gray pointer bit path, spread at FF
-     - 94.8 ps, 26.6 ps
+     - 104.0 ps, 26.6 ps (corrected from 94.8 ps)
      - 241.6 ps, 46.5 ps
    * - hold cells
      - 2,389
@@ -152,6 +152,11 @@ The own checks of the same build (``make checks`` after signoff-8):
    * - four-state reset check
      - pass
      - pass
+
+Correction (release build of C1.0): the Gray-bus report's worst pointer
+path on this layout is lane 7's, 223.2 ps at SS and 104.0 ps at FF; this
+table first gave lane 6's 204.5 ps and 94.8 ps. The report of rb20-2, whose
+digests equal rel20-1's, reads the same; both are within the 700 ps limit.
 
 ``make handoff`` wrote the views and checked them: the largest difference
 between the timing models and the block was 1.5 ps at SS (hold of

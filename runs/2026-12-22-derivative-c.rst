@@ -200,7 +200,11 @@ routing stages now end their repair by giving a buffer back to every input
 port that meets a cell other than a buffer, delay cell or inverter, and to
 every output port driven by such a cell, and hold it against later repair.
 On 2.0's layout they find none (its clock-tree database equals rel20-1's);
-on C's they restore core_rst_n's. C4_RESULT
+on C's they restore core_rst_n's. c-4 is C's layout at 314332c
+(make finish-c): setup +87.2 ps and hold +5.2 ps on the finish stage's
+extraction, core_clk 288.6 ps / 34.3 ps at SS, 60,307 cells; the electrical
+check passes 13 of 13 (so_c4_el, ``--only electrical``). The release build
+of C1.0 made the same layout byte for byte (relc-1).
 
 Pictures of t2 by unit and of its core_clk tree are as those of the release
 build (``doc/c_layout_units.png``, ``doc/c_core_clk_tree.png``): the lane
@@ -210,4 +214,8 @@ the north-west corner of the north band left empty, as in 2.0.
 CI
 --
 
-CI_C1
+CI (``.ci/run``) on a clean clone of 2ca9841 with an empty HOME (run
+ci_c1) passed in 964 s with a sign-off run and a trial layout
+beside it: synthesis and both placements side by side 114 s, both
+equivalence checks 153 s, both early checks 724 s, the sources check 964 s.
+On 314332c it passed in 886 s (release record).

@@ -460,4 +460,33 @@ without the SRAMs (5,617.9 um2 for the eight).
      - router 0; static drop VDD 0.80%, VSS 0.94%
      - 60,302
      - 9,736
-RUNS_RELC
+   * - c-4 (so_c4_el)
+     - 2026-12-22-derivative-c
+     - GDS, port buffers kept (314332c)
+     - +87.2 (extracted)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - router 0; electrical 13 of 13
+     - 60,307
+     - 9,736
+   * - relc-1 (signoff-c1, release-c1)
+     - 2026-12-22-release-c1-0
+     - GDS, derivative C, full sign-off from a clean checkout of 314332c
+     - +87.2 (extracted); +97.1 (sign-off)
+     - 0
+     - +5.2 (FF); +4.5 (FF, sign-off)
+     - 0
+     - router 0; 0 judged in the default draw and two seed draws (125 of 276 windows)
+     - 60,307
+     - 9,736
+   * - rb20-2 (signoff-9)
+     - 2026-12-22-release-c1-0
+     - GDS, 2.0 rebuilt in the same checkout, finish digests equal to rel20-1's
+     - +124.5 (extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - router 0; seeds 3 and 4 on rb20-1 (183 of 325 windows with rel20-1's)
+     - 60,082
+     - 9,764

@@ -14,7 +14,7 @@ register bank of 16 flops or more.
 
 <img src="doc/layout_units.png" width="49%" alt="Placement by unit: lane tiles along the south edge, SRAM row with the transcoder and gearbox logic in its channels, stores, mappers, delay monitors and registers in the north band"> <img src="doc/layout_routed.png" width="49%" alt="Routed layout with the M7 and M9 supply straps">
 
-The left picture colours each cell by its unit: lane receivers and elastic
+Release 2.0 above: the left picture colours each cell by its unit: lane receivers and elastic
 buffers (blue, south edge), transcoders and gearboxes (green, in the SRAM
 channels), lane stores (teal), mappers and scheduler (orange), delay
 monitors (yellow), registers (red), pass-through stages (brown, at both
@@ -24,13 +24,13 @@ straps over the cells.
 
 **Status: two products signed off.** Release 2.0 (`hilo_fhm`) keeps the
 outline frozen with the RTL, 248.832 x 127.440 um, and is rebuilt byte for
-byte by the shared flow: from a clean checkout of commit RELC_COMMIT its
+byte by the shared flow: from a clean checkout of commit 314332c its
 finish DEF, GDS and netlist equal the digests of 2.0's release record and
-`make signoff` gives SIGNOFF PASS (RELC_SO20). Derivative C (`hilo_fhm_c`)
+`make signoff` gives SIGNOFF PASS (signoff-9). Derivative C (`hilo_fhm_c`)
 is the same netlist in a die a fifth smaller, 225.072 x 112.320 um, for a
 chip floorplan that gives the mapper less area; release C1.0 gives SIGNOFF
-PASS from the same checkout (RELC_SOC) and under the release bars
-(RELC_REL). Every own check passes on both layouts.
+PASS from the same checkout (signoff-c1) and under the release bars
+(release-c1). Every own check passes on both layouts.
 
 <img src="doc/core_clk_tree.png" width="49%" alt="core_clk nets of release 2.0 over the SRAM row"> <img src="doc/c_core_clk_tree.png" width="44%" alt="core_clk nets of derivative C over the SRAM row">
 
@@ -52,7 +52,7 @@ Derivative C by unit (left, colours as above) and routed (right).
 | SRAM channels, lane band | 20 um, 28 um | 17.712 um, 25.92 um |
 | make targets | `make signoff`, `checks`, `handoff`, ... | the same with `-c`: `make signoff-c`, `checks-c`, `handoff-c`, ... |
 | build folder | `build/hilo_fhm/` | `build/hilo_fhm_c/` |
-| release | 2.0 (b5931e3), rebuilt to its digests | C1.0 (RELC_COMMIT) |
+| release | 2.0 (b5931e3), rebuilt to its digests | C1.0 (314332c) |
 
 Both configurations include the block's locked limits
 (`signoff/hilo_fhm.limits.toml`) and the shared part
@@ -62,23 +62,71 @@ shared, since the netlist is the same.
 
 ## Targets and results of derivative C
 
-Every figure below comes from one build of commit RELC_COMMIT from a clean
-checkout with an empty build folder (see Releases): C's layout RELC_LAYOUT,
-its sign-off run RELC_SOC (both modes, SS and FF, extracted parasitics, 5%
+Every figure below comes from one build of commit 314332c from a clean
+checkout with an empty build folder (see Releases): C's layout relc-1,
+its sign-off run signoff-c1 (both modes, SS and FF, extracted parasitics, 5%
 OCV), the own checks on it (`make checks-c`), its hand-off views' check
-and the release run RELC_REL. `runs/2026-12-22-release-c1-0.rst` is the
+and the release run release-c1. `runs/2026-12-22-release-c1-0.rst` is the
 record, and `runs/2026-12-22-derivative-c.rst` the record of the flow
 change and of C's trials.
 
-C_TARGETS_TABLE
+| target | limit | result | run |
+|---|---|---|---|
+| die area, ratio | at most 25,369 um2, 1.9 to 2.1 (C's goals) | 25,280 um2 (225.072 x 112.320 um), 2.004 | signoff-c1 |
+| core_clk setup at SS (941 ps, 30 ps uncertainty), both modes | at least 47 ps (C's goal) | +97.1 ps (func), +363.2 ps (shift) | signoff-c1 |
+| hold at FF (8 ps uncertainty), both modes | slack >= 0 | +4.5 ps (func and shift) | signoff-c1 |
+| rx_clk, hclk and scan_clk (120 ps uncertainty), setup and hold | slack >= 0 | met, slack check 48 of 48 | signoff-c1 |
+| port budgets: lanes 1,630 ps, ODU 420 ps, pass-through 520 ps, AHB 1,800 ps | as written | all constrained and met (sdc 32 of 32, constrained 19 of 19) | signoff-c1 |
+| core_clk insertion and skew, SS | 320 ps, 50 ps | 288.4 ps, 34.3 ps (SRAM clock pins included) | checks-c |
+| core_clk insertion and skew, FF | 320 ps, 50 ps | 189.9 ps, 26.7 ps | checks-c |
+| each rx_clk insertion and skew, SS | 350 ps, 80 ps | at most 183.2 ps, 14.8 ps | checks-c |
+| each rx_clk insertion and skew, FF | 350 ps, 80 ps | at most 113.9 ps, 17.8 ps | checks-c |
+| port registers from the mean core_clk arrival | 47 ps | at most 8.8 ps at SS, 3.6 ps at FF, 0 of 660 over | checks-c |
+| Gray pointer bit path, every lane | under 700 ps | 209.5 ps at SS, 97.1 ps at FF | checks-c (Gray-bus report) |
+| Gray pointer arrival spread at the synchronizer | at most 100 ps | 73.8 ps at SS (lane 6), 32.7 ps at FF | checks-c (Gray-bus report) |
+| hold cells | at most 3,600 | 2,795 | checks-c |
+| lane pins to first ODU bits, zero build-out | at most 56 core cycles | 46.18 | signoff-c1 bench |
+| delay monitor against the bench's dwell | within 1 core cycle | 0.484 | signoff-c1 bench |
+| ODU output fill, eight full-rate lanes | 475 to 483 per mille | 479 | signoff-c1 bench |
+| workload power | at most 29.4 mW (C's goal) | 28.86 mW | signoff-c1 |
+| SLVT share of cells | at most 25% | 2.56% (1,542 of 60,307) | checks-c |
+| static IR drop per rail | at most 1.5% (C's goal; the specification's limit is 3%) | VDD 0.81%, VSS 0.94% (typical corner, 1.5 mW per SRAM on top) | signoff-c1 |
+| DRC, kit deck | no class beyond a stock block's | 0 judged markers in the default draw and two `--seed` draws, 125 of the 276 windows judged | signoff-c1 and `--seed` runs |
+| LVS | clean | pass | signoff-c1 |
+| cells | as 2.0 | 51,723 synthesized, 60,307 routed; the sign-off command's utilization 64.8% | signoff-c1 |
+| spare cells | about 1% by unit | 702 in 78 groups, as 2.0 | relc-1 |
+| scan | 32 chains of one domain, none over about 700 | 32, longest 469; shift passes through all | checks-c |
+| four-state reset check | no control output unknown | pass | checks-c |
+| pins | 2.0's edges and order, every pin on a whole track | 1,162 signal pins, all on tracks, none sharing one; floorplan rules check passes | `make check-placed-c`, views' check |
+| every rail end's stack | within 2.7 um | 4,800 of 4,800 rail ends | `make check-placed-c` |
+| coverage, mutants | as 2.0 | 100% of lines and branches; 93.3% and 95% | signoff-c1 |
+| timing models against the block | within 3 ps | largest difference 1.7 ps at SS, 0.9 ps at FF (late clock-to-output of hrdata[11]) | views' check on relc-1 |
 
 ## Release 2.0 against derivative C
 
-Both from the same checkout of RELC_COMMIT: 2.0's layout equals rel20-1
-(its three finish digests match), and its sign-off RELC_SO20 gives the same
+Both from the same checkout of 314332c: 2.0's layout equals rel20-1
+(its three finish digests match), and its sign-off signoff-9 gives the same
 figures as signoff-8.
 
-C_VS_20_TABLE
+| item | 2.0 (rel20-1) | C target | C1.0 (relc-1) | runs |
+|---|---|---|---|---|
+| die area | 31,711 um2 | at most 25,369 um2, ratio 1.9 to 2.1 | 25,280 um2, 2.004 | signoff-8; signoff-c1 |
+| setup at SS, func / shift | +131.7 ps / +307.4 ps | at least +47 ps | +97.1 ps / +363.2 ps | signoff-8 (signoff-9); signoff-c1 |
+| hold at FF, func / shift | +8.7 ps / +5.1 ps | slack at least 0 | +4.5 ps / +4.5 ps | signoff-8 (signoff-9); signoff-c1 |
+| core_clk insertion, skew at SS | 292.3 ps, 31.0 ps | at most 320 ps, 50 ps | 288.4 ps, 34.3 ps | checks on rel20-1; checks-c on relc-1 |
+| core_clk insertion, skew at FF | 193.6 ps, 23.5 ps | at most 320 ps, 50 ps | 189.9 ps, 26.7 ps | the same |
+| worst rx_clk insertion, skew (SS; FF) | 202.7, 19.3 ps; 128.4, 21.4 ps | at most 350 ps, 80 ps | 183.2, 14.8 ps; 113.9, 17.8 ps | the same |
+| port registers from the mean core_clk arrival | 6.8 ps | at most 47 ps | 8.8 ps | the same |
+| Gray pointer bits, spread at SS (FF) | 223.2 ps, 61.2 ps (104.0, 26.6 ps) | under 700 ps, at most 100 ps | 209.5 ps, 73.8 ps (97.1, 32.7 ps) | the same |
+| hold cells | 2,389 | at most 3,600 | 2,795 | the same |
+| static drop VDD / VSS | 0.81% / 0.80% | at most 1.5% | 0.81% / 0.94% | signoff-8; signoff-c1 |
+| workload power | 29.20 mW | at most 29.4 mW | 28.86 mW | signoff-8; signoff-c1 |
+| SLVT share | 2.61% | at most 25% | 2.56% | checks on rel20-1; checks-c on relc-1 |
+
+Every target of C is met by the released layout, so none is listed after
+three attempts. Against 2.0 the smaller die costs 34.6 ps of setup at SS,
+406 more hold cells and 12.6 ps more Gray spread at SS; the block draws
+0.34 mW less in the workload.
 
 ## Targets and results of release 2.0
 
@@ -101,7 +149,7 @@ runs and `runs/` holds a record of each.
 | each rx_clk insertion and skew, SS | 350 ps, 80 ps | at most 202.7 ps, 19.3 ps | checks |
 | each rx_clk insertion and skew, FF | 350 ps, 80 ps | at most 128.4 ps, 21.4 ps | checks |
 | port registers from the mean core_clk arrival | 47 ps | at most 6.2 ps at SS, 6.8 ps at FF, 0 of 660 over | checks |
-| Gray pointer bit path, every lane | under 700 ps | 204.5 ps at SS, 94.8 ps at FF | checks (Gray-bus report) |
+| Gray pointer bit path, every lane | under 700 ps | 223.2 ps at SS (lane 7), 104.0 ps at FF; 2.0's records had given lane 6's 204.5 ps and 94.8 ps | checks (Gray-bus report; read again on rb20-2) |
 | Gray pointer arrival spread at the synchronizer | at most 100 ps (2.0 target) | 61.2 ps at SS, 26.6 ps at FF | checks (Gray-bus report) |
 | hold cells | at most 3,600 (2.0 target) | 2,389 | checks |
 | lane pins to first ODU bits, zero build-out | at most 56 core cycles | 46.18 | signoff-8 bench |
@@ -130,7 +178,7 @@ runs and `runs/` holds a record of each.
 | setup at SS, both modes | +29.8 ps (+27.4 ps in 1.2) | at least +47 ps | +131.7 ps (func), +307.4 ps (shift) | signoff-5 (signoff-7); signoff-8 |
 | hold cells | 5,238 | at most 3,600, hold met at FF | 2,389, hold +8.7 ps (func) and +5.1 ps (shift) at FF | hold-cell count on gated-7; checks and signoff-8 |
 | static IR drop | VDD 2.18%, VSS 2.08% | at most 1.5% per rail | VDD 0.81%, VSS 0.80% | signoff-5; signoff-8 |
-| Gray pointer spread | 118.8 ps SS, 46.5 ps FF | at most 100 ps, bits under 700 ps | 61.2 ps SS, 26.6 ps FF, bits at most 204.5 ps | checks on gated-7; checks on rel20-1 |
+| Gray pointer spread | 118.8 ps SS, 46.5 ps FF | at most 100 ps, bits under 700 ps | 61.2 ps SS, 26.6 ps FF, bits at most 223.2 ps | checks on gated-7; checks on rel20-1 |
 | workload power | 29.58 mW | at most 29.6 mW, and the trial's 29.4 mW | 29.20 mW | signoff-5; signoff-8 (trial t1: 29.33 mW) |
 
 Every other clock figure stays within the specification's limits. Against
@@ -214,7 +262,10 @@ top of its model): 40.97 mW in 1.0 (signoff-4), 29.58 mW in 1.1
 (signoff-5) and 1.2 (signoff-7), and 29.20 mW in 2.0 (signoff-8). The goal
 of 29.4 mW comes from the routed trial t1 (29.33 mW, so_t1), and the tables
 by kind of cell are in the causes record and in
-`runs/2026-12-21-release-2-0.rst`, written by `scripts/power_table.py`.
+`runs/2026-12-21-release-2-0.rst`, written by `scripts/power_table.py`. Derivative C draws 28.86 mW in the same workload (signoff-c1, goal
+29.4 mW): 0.16 mW less in clock buffers and 0.12 mW less in logic than 2.0,
+with the table by kind of cell and by unit in
+`runs/2026-12-22-release-c1-0.rst`.
 
 ## Releases
 
@@ -224,7 +275,7 @@ by kind of cell are in the causes record and in
 | 1.1 | 4f788a3 (tag `v1.1`) | a397a73 | signoff-5, release-2 | `runs/2026-12-21-release-1-1.rst` |
 | 1.2 | 07b4f7b (tag `v1.2`) | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
 | 2.0 | 2633cf6 (tag `v2.0`) | b5931e3 | signoff-8, release-4 | `runs/2026-12-21-release-2-0.rst` |
-| C1.0 (derivative C) | RELC_TAGCOMMIT (tag `c1.0`) | RELC_COMMIT, with 2.0 rebuilt there to its digests | RELC_SOC, RELC_REL; 2.0: RELC_SO20 | `runs/2026-12-22-release-c1-0.rst` |
+| C1.0 (derivative C) | RELC_TAGCOMMIT (tag `c1.0`) | 314332c, with 2.0 rebuilt there to its digests | signoff-c1, release-c1; 2.0: signoff-9 | `runs/2026-12-22-release-c1-0.rst` |
 
 Release 2.0 was built from a clone of this repository at b5931e3 with an
 empty build folder: `make signoff THREADS=8 SIGNOFF_JOBS=7
@@ -235,15 +286,15 @@ signoff-8 once the layout stood, then `make formal THREADS=2`, and last
 nothing else beside it (release-4). The commits after it change documents
 and records only.
 
-Release C1.0 was built from a clone of this repository at RELC_COMMIT with
+Release C1.0 was built from a clone of this repository at 314332c with
 an empty build folder: `make synth THREADS=8`, then side by side `make
 signoff THREADS=8 SIGNOFF_JOBS=7` (2.0's layout, its digest check,
-RELC_SO20 and 2.0's own checks) and `make signoff-c THREADS=8
-SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` (C's layout, RELC_SOC and C's own
+signoff-9 and 2.0's own checks) and `make signoff-c THREADS=8
+SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` (C's layout, signoff-c1 and C's own
 checks), then `make handoff-c THREADS=4`, `make handoff THREADS=4`, `make
 check-cases THREADS=4` and `make formal THREADS=2`, and last `signoff run
 signoff/hilo_fhm_c.toml --release -j 8` with its own `--out` and nothing
-else beside it (RELC_REL). The commits after it change documents and
+else beside it (release-c1). The commits after it change documents and
 records only.
 
 A tag does not travel with the landed branch, so this table names each
@@ -296,7 +347,8 @@ by side, compares 2.0's placed DEF and netlist with their recorded digests,
 and runs for each product the equivalence check of its placed netlist
 against the RTL, the sign-off command's early checks on its placed design,
 and the floorplan and scan rules check with its own thresholds. On a clean
-clone with an empty HOME it took CI_TIME. `make signoff-ci` runs the same.
+clone of 314332c with an empty HOME it took 886 s (14.8 minutes), beside
+the release build's sign-off runs. `make signoff-ci` runs the same.
 
 | target | what it does |
 |---|---|
@@ -341,8 +393,25 @@ on the machine, with the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
 ## Open items and notes
 
-Nothing that sign-off or the own checks judge is open in 2.0. These points
-stand:
+Nothing that sign-off or the own checks judge is open in 2.0 or in C1.0.
+These points stand for derivative C:
+
+- Hold at FF is met with +4.5 ps in both modes (2.0: +8.7 ps and +5.1 ps),
+  and the Gray pointer spread at SS is 73.8 ps on lane 6 (2.0: 61.2 ps),
+  inside their limits; C has 2,795 hold cells against 2.0's 2,389.
+- The sign-off command's lock check was not applicable in signoff-c1 and
+  signoff-9, because no locked set stood beside the release clone; the
+  release run release-c1 ran with it (see its record), and the lock check of
+  both configurations passes in the working checkout.
+- DRC: three draws judged 125 of C1.0's 276 windows, every one clean; 151
+  were never run through the deck (listed in
+  `runs/2026-12-22-release-c1-0.rst`). On 2.0's layout five draws have judged
+  183 of 325; 142 never.
+- C's views and 2.0's name the same macro, `hilo_fhm`; a chip that holds
+  both must keep them apart by folder.
+- No top level exists for C either; nothing has been timed flat.
+
+For 2.0:
 
 - Mutants: 93.3% (28 of 30) and 95% (19 of 20, 2 more proved equivalent,
   2 set aside by the sign-off command's rule for changes to a RAM's idle
@@ -377,12 +446,10 @@ stand:
   global route, since the whole flow takes about 15 minutes and the power
   run reads extracted wires.
 - The DRC deck judges a sample of the die's windows, weighted toward those
-  with much signal wiring. On rel20-1 signoff-8's default draw and two
-  `--seed` draws judged 141 of the 325 windows, every one clean, and every
-  column holding a new row-end strap had at least one judged window. The
-  other 184 were not run through the deck; with the five draws on the trial
-  t2 (same grid, pins alone differ), 141 windows have never been judged on
-  either layout (`runs/2026-12-21-release-2-0.rst`).
+  with much signal wiring. On 2.0's layout signoff-8's default draw, two
+  `--seed` draws on rel20-1 and two on its rebuild rb20-1 (equal digests)
+  judged 183 of the 325 windows, every one clean; the other 142 were not run
+  through the deck (`runs/2026-12-22-release-c1-0.rst`).
 - The kit has no layout for `fakeram_256x64`, so the GDS holds that cell
   empty; paths through the SRAM are timed from its typical view with 10%
   derates, and its power and the IR drop are estimates.
