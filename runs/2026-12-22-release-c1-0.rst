@@ -113,7 +113,21 @@ The goals' lines of signoff-c1::
 Release run
 -----------
 
-RELEASE_RUN
+``signoff run signoff/hilo_fhm_c.toml --release -j 8 --out FOLDER`` ran from
+the clone with nothing else on the machine (release-c1, 62 minutes), with
+the locked set beside the clone, so the lock check compared it. Under the
+release bars nothing may be open, and the record check compares the run's
+figures with the ``runs/signoff.csv`` that signoff-c1 wrote::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        48 of 48 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       37 of 37 items passed, 3692 s
+    PASS  sdc          32 of 32 items passed, 3694 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hilo_fhm_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Own checks
 ----------

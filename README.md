@@ -29,8 +29,9 @@ finish DEF, GDS and netlist equal the digests of 2.0's release record and
 `make signoff` gives SIGNOFF PASS (signoff-9). Derivative C (`hilo_fhm_c`)
 is the same netlist in a die a fifth smaller, 225.072 x 112.320 um, for a
 chip floorplan that gives the mapper less area; release C1.0 gives SIGNOFF
-PASS from the same checkout (signoff-c1) and under the release bars
-(release-c1). Every own check passes on both layouts.
+PASS from the same checkout (signoff-c1, 27 passed) and under the release
+bars (release-c1: SIGNOFF PASS, 29 passed, all 19 recorded figures held).
+Every own check passes on both layouts.
 
 <img src="doc/core_clk_tree.png" width="49%" alt="core_clk nets of release 2.0 over the SRAM row"> <img src="doc/c_core_clk_tree.png" width="44%" alt="core_clk nets of derivative C over the SRAM row">
 
@@ -275,7 +276,7 @@ with the table by kind of cell and by unit in
 | 1.1 | 4f788a3 (tag `v1.1`) | a397a73 | signoff-5, release-2 | `runs/2026-12-21-release-1-1.rst` |
 | 1.2 | 07b4f7b (tag `v1.2`) | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
 | 2.0 | 2633cf6 (tag `v2.0`) | b5931e3 | signoff-8, release-4 | `runs/2026-12-21-release-2-0.rst` |
-| C1.0 (derivative C) | RELC_TAGCOMMIT (tag `c1.0`) | 314332c, with 2.0 rebuilt there to its digests | signoff-c1, release-c1; 2.0: signoff-9 | `runs/2026-12-22-release-c1-0.rst` |
+| C1.0 (derivative C) | the commit that adds its record (tag `c1.0`) | 314332c, with 2.0 rebuilt there to its digests | signoff-c1, release-c1; 2.0: signoff-9 | `runs/2026-12-22-release-c1-0.rst` |
 
 Release 2.0 was built from a clone of this repository at b5931e3 with an
 empty build folder: `make signoff THREADS=8 SIGNOFF_JOBS=7
