@@ -276,7 +276,7 @@ with the table by kind of cell and by unit in
 | 1.1 | 4f788a3 (tag `v1.1`) | a397a73 | signoff-5, release-2 | `runs/2026-12-21-release-1-1.rst` |
 | 1.2 | 07b4f7b (tag `v1.2`) | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
 | 2.0 | 2633cf6 (tag `v2.0`) | b5931e3 | signoff-8, release-4 | `runs/2026-12-21-release-2-0.rst` |
-| C1.0 (derivative C) | the commit that adds its record (tag `c1.0`) | 314332c, with 2.0 rebuilt there to its digests | signoff-c1, release-c1; 2.0: signoff-9 | `runs/2026-12-22-release-c1-0.rst` |
+| C1.0 (derivative C) | c0e8e76 (tag `c1.0`) | 314332c, with 2.0 rebuilt there to its digests | signoff-c1, release-c1; 2.0: signoff-9 | `runs/2026-12-22-release-c1-0.rst` |
 
 Release 2.0 was built from a clone of this repository at b5931e3 with an
 empty build folder: `make signoff THREADS=8 SIGNOFF_JOBS=7
