@@ -25,7 +25,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 LAYOUT_SHARED = flow/settings.tcl flow/corners.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(PRODUCT_FILE)
 
 .PHONY: all synth floorplan pdn place cts route eco finish handoff sim equiv checks check-placed check-cases formal \
-	signoff-ci signoff digests placed-digests FORCE
+	signoff-ci signoff digests placed-digests drc-draw drc-map FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -157,8 +157,9 @@ checks: $(LAYOUT)/finish.odb
 	NETLIST=$(LAYOUT)/finish.v CHAINS=$(LAYOUT)/scan_chains.tsv WORK=$(PRODUCT_DIR)/reset tests/reset/run.sh
 
 # Each own check must fail on its damaged input. The floorplan check fails on
-# both products' damaged placements, each against its own thresholds, and the
-# digest check on a damaged copy of 2.0's placed DEF.
+# both products' damaged placements, each against its own thresholds, the
+# digest check through make on a damaged copy of each product's placed DEF,
+# and the DRC window accounting on draws that must not count.
 C_LAYOUT := $(BUILD)/hilo_fhm_c/layout
 check-cases: $(LAYOUT)/place.odb
 	$(MAKE) PRODUCT=hilo_fhm_c THREADS=$(THREADS) place
@@ -171,32 +172,55 @@ check-cases: $(LAYOUT)/place.odb
 	tests/cases/clock_skew_bad/run.sh
 	tests/cases/gray_bus_bad/run.sh
 	tests/cases/hold_cells_bad/run.sh
-	tests/cases/digest_bad/run.sh
+	PRODUCT=hilo_fhm THREADS=$(THREADS) tests/cases/digest_bad/run.sh
+	PRODUCT=hilo_fhm_c THREADS=$(THREADS) tests/cases/digest_bad/run.sh
+	tests/cases/drc_draw_bad/run.sh
 	HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) sh -c 'tests/cases/views_pin_moved/run.sh && tests/cases/views_arc_off/run.sh'
 
-# Release 2.0 held to its digests
-# 2.0 is rebuilt byte for byte from the shared scripts: its finish DEF, GDS
-# (the writer's dates set to zero) and netlist against the release record's
-# digests, and its placed DEF and netlist against digests taken from a rebuild
-# that reproduced those three. Either check stops on a mismatch.
-DIGESTS := flow/products/hilo_fhm.digests
-digests: $(BUILD)/hilo_fhm/layout/finish.odb
-	scripts/digest.py check $(DIGESTS) finish $(BUILD)/hilo_fhm/layout
+# Releases held to their digests
+# Each product's layout is rebuilt byte for byte from the shared scripts and
+# checked against its own digest file, flow/products/PRODUCT.digests: the
+# finish DEF, GDS (the writer's dates set to zero) and netlist as the release
+# record gives them, and the placed DEF and netlist. 2.0's placed digests come
+# from a rebuild that reproduced its three finish digests; C1.0's release
+# record gives all five. Either check stops on a mismatch. DIGEST_LAYOUT
+# points the check at another folder of the product's files (its damaged case).
+DIGEST_FILE = flow/products/$(PRODUCT).digests
+DIGEST_LAYOUT ?= $(LAYOUT)
+digests: $(LAYOUT)/finish.odb
+	scripts/digest.py check $(DIGEST_FILE) finish $(DIGEST_LAYOUT)
 
-placed-digests: $(BUILD)/hilo_fhm/layout/place.odb
-	scripts/digest.py check $(DIGESTS) place $(BUILD)/hilo_fhm/layout
+placed-digests: $(LAYOUT)/place.odb
+	scripts/digest.py check $(DIGEST_FILE) place $(DIGEST_LAYOUT)
+
+# DRC windows
+# The deck judges a share of the die's 10 um windows in a draw; make drc-draw
+# SEED=N runs one more draw on the release layout (its digests checked
+# first) into a folder that no sign-off run empties, and adds it to the
+# committed table of draws if it counts (scripts/drc_windows.py). make
+# drc-map prints the map of judged windows from the table alone.
+DRAW_DIR ?= $(BUILD)/draws/$(PRODUCT)
+DRAW_JOBS ?= 2
+drc-draw: digests
+	@test -n "$(SEED)" || { echo "drc-draw: give SEED=N"; exit 1; }
+	@mkdir -p $(DRAW_DIR)
+	-signoff run signoff/$(PRODUCT).toml --only drc --seed $(SEED) -j $(DRAW_JOBS) --out $(DRAW_DIR)/seed$(SEED) \
+		> $(DRAW_DIR)/seed$(SEED).log 2>&1
+	tail -5 $(DRAW_DIR)/seed$(SEED).log
+	scripts/drc_windows.py $(PRODUCT) add $(DRAW_DIR)/seed$(SEED) $(SEED) seed$(SEED)
+
+drc-map:
+	scripts/drc_windows.py $(PRODUCT) map
 
 # Sign-off
 signoff-ci:
 	.ci/run
 
 # SIGNOFF_FLAGS takes --record for a run of record; SIGNOFF_JOBS sets its
-# workers. The own checks run once sign-off has ended. Release 2.0's sign-off
-# starts only once its layout has matched its digests.
+# workers. The own checks run once sign-off has ended. Each product's
+# sign-off starts only once its layout has matched its release digests.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_FIRST = $(if $(filter hilo_fhm,$(PRODUCT)),digests,finish)
-
-signoff: $(SIGNOFF_FIRST)
+signoff: digests
 	signoff run signoff/$(PRODUCT).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(PRODUCT_DIR)/signoff.log 2>&1; \
 	status=$$?; tail -3 $(PRODUCT_DIR)/signoff.log; exit $$status
 	$(MAKE) THREADS=$(THREADS) checks

@@ -8,7 +8,9 @@ the GDS is hashed with those dates set to zero.
 Usage: digest.py write DIGEST_FILE STAGE LAYOUT_DIR   add or renew STAGE's rows
        digest.py check DIGEST_FILE STAGE LAYOUT_DIR   exit 1 on any mismatch
 
-STAGE is place (place.def, place.v) or finish (finish.def, hilo_fhm.gds, finish.v).
+STAGE is place (place.def, place.v) or finish (finish.def, hilo_fhm.gds, finish.v)
+of a layout folder, or signoff (layout/final.def, layout/final.v) of a sign-off
+run's folder: the command's own export of the finish database it judged.
 """
 
 import hashlib
@@ -23,6 +25,7 @@ ENDLIB = 0x04
 FILES = {
     "place": {"def": "place.def", "netlist": "place.v"},
     "finish": {"def": "finish.def", "gds": "hilo_fhm.gds", "netlist": "finish.v"},
+    "signoff": {"def": "layout/final.def", "netlist": "layout/final.v"},
 }
 
 

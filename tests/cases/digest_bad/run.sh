@@ -1,10 +1,21 @@
 #!/bin/sh
-# The digest check must fail on a copy of 2.0's placed layout with one cell moved
+# The digest check, run through make, must fail on a copy of a product's
+# placed layout with one cell moved. PRODUCT is hilo_fhm (release 2.0) or
+# hilo_fhm_c (C1.0, through make placed-digests-c). The copy lies under the
+# product's own layout folder, and the check must fail on the DEF alone, name
+# that folder and the product's own digest file: a target that compared 2.0's
+# files, or took 2.0's digests, would pass the case or fail on the netlist too.
 set -e
 cd "$(dirname "$0")/../../.."
-phys_dir=${LAYOUT_DIR:-build/hilo_fhm/layout}
-case_dir=${CASE_DIR:-build/cases/digest_bad}
-digests=flow/products/hilo_fhm.digests
+product=${PRODUCT:-hilo_fhm}
+case $product in
+    hilo_fhm) target=placed-digests ;;
+    hilo_fhm_c) target=placed-digests-c ;;
+    *) echo "digest_bad: no product $product"; exit 1 ;;
+esac
+phys_dir=build/$product/layout
+case_dir=$phys_dir/digest_bad
+digests=flow/products/$product.digests
 rm -rf "$case_dir"
 mkdir -p "$case_dir"
 
@@ -23,13 +34,17 @@ if cmp -s "$phys_dir/place.def" "$case_dir/place.def"; then
     exit 1
 fi
 
-if scripts/digest.py check "$digests" place "$case_dir" > "$case_dir/check.log" 2>&1; then
-    echo "digest_bad: the check passed a damaged layout"
+if make --no-print-directory "$target" DIGEST_LAYOUT="$case_dir" THREADS="${THREADS:-4}" > "$case_dir/check.log" 2>&1; then
+    echo "digest_bad: make $target passed a damaged layout of $product"
     exit 1
 fi
-grep '^DIGEST FAIL' "$case_dir/check.log"
+grep '^DIGEST FAIL' "$case_dir/check.log" || true
 if ! grep -q '^DIGEST FAIL place def' "$case_dir/check.log" || grep -q '^DIGEST FAIL place netlist' "$case_dir/check.log"; then
-    echo "digest_bad: the check did not fail on the DEF alone"
+    echo "digest_bad: make $target did not fail on the DEF alone"
     exit 1
 fi
-echo "digest_bad: the check failed as it must"
+if ! grep -q "digest.py check $digests place $case_dir" "$case_dir/check.log"; then
+    echo "digest_bad: make $target did not check $case_dir against $digests"
+    exit 1
+fi
+echo "digest_bad: make $target failed as it must on $case_dir against $digests"
