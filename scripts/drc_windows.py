@@ -19,7 +19,9 @@ Usage:
   drc_windows.py PRODUCT estimate FINISH_DEF [DRAWS]
       Each window's chance per draw from the layout's signal wiring, the
       expected new windows of each table draw against what it found, and
-      of each of DRAWS further draws (default 10).
+      of each of DRAWS further draws (default 10), and the windows never
+      judged with their chance and what they hold (SRAM, channel, lane band,
+      north band, corner).
 
 A draw counts when (1) its report.json exists and reads; (2) its drc check
 ended in pass or fail, with the deck item ended in pass or fail after its
@@ -312,6 +314,59 @@ def wiring(def_path, grid):
     return np.histogram2d(points[:, 0], points[:, 1], (xs, ys), weights=points[:, 2])[0]
 
 
+def macro_boxes(def_path):
+    """Boxes of the placed macros (um), their sizes from the kit's LEF of each macro."""
+    import os
+
+    text = Path(def_path).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)[1])
+    lef_folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+    sizes, boxes = {}, []
+    for macro, x, y, orient in re.findall(r"^ *- \S+ (fakeram\w+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;", text, re.M):
+        if macro not in sizes:
+            lef = lef_folder / f"{macro}.lef"
+            size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+) ;", lef.read_text()) if lef.is_file() else None
+            if not size:
+                sys.exit(f"drc_windows: no SIZE for {macro} in {lef}")
+            sizes[macro] = (float(size[1]), float(size[2]))
+        width, height = sizes[macro]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes.append((int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
+    if not boxes:
+        sys.exit(f"drc_windows: no SRAM among the components of {def_path}")
+    return boxes
+
+
+def holds(name, grid, boxes):
+    """What a window holds: SRAM (at least half its area over one), SRAM edge, a channel between
+    SRAMs, the SRAM row's east or west margin, the lane band south of the row or the north band,
+    and whether it is a corner of the die."""
+    column, row = map(int, SQUARE.fullmatch(name).groups())
+    x0, y0 = column * grid.pitch[0], row * grid.pitch[1]
+    x1, y1 = x0 + grid.pitch[0], y0 + grid.pitch[1]
+    area = grid.pitch[0] * grid.pitch[1]
+    over = sum(max(0, min(x1, b[2]) - max(x0, b[0])) * max(0, min(y1, b[3]) - max(y0, b[1])) for b in boxes)
+    south, north = min(b[1] for b in boxes), max(b[3] for b in boxes)
+    west, east = min(b[0] for b in boxes), max(b[2] for b in boxes)
+    centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+    if over >= area / 2:
+        kind = "SRAM"
+    elif centre_y < south:
+        kind = "lane band"
+    elif centre_y > north:
+        kind = "north band"
+    elif centre_x < west or centre_x > east:
+        kind = "SRAM row margin"
+    else:
+        kind = "channel"
+    if 0 < over < area / 2:
+        kind += ", SRAM edge"
+    if column in (0, grid.columns - 1) and row in (0, grid.rows - 1):
+        kind += ", corner"
+    return kind
+
+
 def command_estimate(product, def_path, further):
     """A draw is taken as weighted sampling without replacement: each window's key is an
     exponential draw divided by its weight (its wiring plus a floor), and the lowest keys
@@ -348,9 +403,15 @@ def command_estimate(product, def_path, further):
         judged += expected
         print(f"+{draw}\t{expected:.1f}\t{judged:.0f}")
         remaining = {name: p * (1 - chance[names[name]]) for name, p in remaining.items()}
-    print("window\twires\tchance per draw")
+    boxes = macro_boxes(def_path)
+    kinds = {name: holds(name, grid, boxes) for name in unseen}
+    print("unreached by kind\twindows\tsum of chances per draw")
+    for kind in sorted(set(kinds.values())):
+        members = [name for name in unseen if kinds[name] == kind]
+        print(f"{kind}\t{len(members)}\t{sum(chance[names[name]] for name in members):.3f}")
+    print("window\twires\tchance per draw\tholds")
     for name in sorted(unseen, key=lambda name: chance[names[name]]):
-        print(f"{name}\t{int(wires[names[name]])}\t{chance[names[name]]:.4f}")
+        print(f"{name}\t{int(wires[names[name]])}\t{chance[names[name]]:.4f}\t{kinds[name]}")
 
 
 def main():
