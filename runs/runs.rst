@@ -490,3 +490,23 @@ without the SRAMs (5,617.9 um2 for the eight).
      - router 0; seeds 3 and 4 on rb20-1 (183 of 325 windows with rel20-1's)
      - 60,082
      - 9,764
+   * - rbm-2
+     - 2026-12-22-hand-off-completeness
+     - GDS of both products rebuilt from the main line (af143ec); all five digests of each equal to the release records'
+     - n/a (layouts identical to rel20-1 and relc-1)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 60,082; 60,307
+     - 9,764; 9,736
+   * - draws-23
+     - 2026-12-22-hand-off-completeness
+     - DRC seed draws on the release layouts: C1.0 seeds 3 to 12, 2.0 seeds 5 to 14
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in every draw; 244 of 325 windows judged on 2.0 (15 draws), 210 of 276 on C1.0 (13 draws)
+     - n/a
+     - n/a
