@@ -10,7 +10,9 @@ DR-29, the plan for the metal-only change of release 1.2 added DR-30 to
 DR-33, and the plan for release 2.0, which takes that change into the RTL
 and rebuilds the layout, added DR-34 to DR-36, and the plan for derivative
 C, a second layout of 2.0's netlist in a fifth less area, added DR-37 to
-DR-41. Each row gives the failing case, its severity, what the design does
+DR-41, and the plan for the hand-off completeness of both released products
+(C1.0 held to its digests, DRC window accounting, a short README) added
+DR-42 to DR-45. Each row gives the failing case, its severity, what the design does
 about it, and the test or run that
 covers it. Bench runs are named by their plusargs (``+test=...``). IDs are
 stable; later reviews add rows. The ``eco1`` make targets, configuration and
@@ -432,6 +434,57 @@ and their runs are those of 1.2's release build of a827959.
      - The floorplan rules check on C (every signal pin on a whole track,
        none sharing one; AHB pins above the SRAM row) and its damaged case;
        the views' check on C's abstract.
+   * - DR-42
+     - The draw caps cannot finish the job: a draw weights each window by
+       its signal wiring, so windows over the SRAMs and in the corners come
+       up about 0.5% of the time, and judging every window would take
+       hundreds of draws.
+     - high
+     - Judging every window is not the aim. Draws go on while the wiring
+       estimate says a draw adds at least two windows, ten more per layout
+       at most, with other work beside; the rest are listed with their
+       chance per draw and what they hold.
+     - draws-23: ten draws per layout found 61 new windows on 2.0 against
+       55 estimated and 85 on C1.0 against 83; 81 and 66 unreached windows
+       listed with their chance and what they hold
+       (``runs/2026-12-22-hand-off-completeness.rst``).
+   * - DR-43
+     - A killed draw counts as judged and clean: the sign-off command writes
+       every window clip before the deck runs and its report only at the
+       end, and counting clips marks a stopped draw's windows judged.
+     - high
+     - ``scripts/drc_windows.py`` takes a draw only when its report exists,
+       the drc check ran to a verdict and the layout's digests are the
+       release's; any other draw is named and left out, and its seed is
+       run again.
+     - A finished draw of C1.0 (seed 3 again) with its report removed and a
+       2.0 draw stopped after 8 minutes: both left out, the maps unchanged
+       (``runs/2026-12-22-hand-off-completeness.rst``); ``tests/cases/drc_draw_bad`` in ``make check-cases``
+       and CI.
+   * - DR-44
+     - The maps cannot be rebuilt from the repository when the script reads
+       only draw folders, which live in build folders that do not last, and
+       the release records keep counts per window, not each draw's windows.
+     - medium
+     - Each counted draw's window list (seed, layout digests, windows) is
+       committed in ``runs/drc_draws.tsv``, which the script reads; the
+       earlier draws were added from their folders and match the release
+       records' maps.
+     - ``make drc-map`` and ``make drc-map-c`` in CI on a clean clone with
+       no draw folders: 183 of 325 after 2.0's seed 4 and 125 of 276 after
+       C1.0's seed 2, as in the release records.
+   * - DR-45
+     - C's digest check could check 2.0's files: the digest targets named
+       2.0's layout folder and digest file, and the ``-c`` suffix only set
+       the product, so ``make placed-digests-c`` compared 2.0 with 2.0.
+     - high
+     - The targets take the product's layout folder and
+       ``flow/products/PRODUCT.digests``; C's damaged case runs through
+       ``make placed-digests-c`` with the damaged copy in C's layout folder.
+     - ``tests/cases/digest_bad`` for both products fails through make on
+       the DEF alone, naming C's layout folder and digest file; against the
+       Makefile of 128b51f the same case passed the damaged copy (rbm-2,
+       ``runs/2026-12-22-hand-off-completeness.rst``).
 
 Lesser points folded into the plan for derivative C: its die has
 23 x 12 = 276 windows of 10 um, so a DRC draw judges about 56; the outline's
@@ -439,3 +492,10 @@ Lesser points folded into the plan for derivative C: its die has
 placement density is a setting of its product file; the specification
 states C's outline as the derivative's own requirement beside the block's
 52% frozen with the RTL.
+
+Lesser points folded into the plan for hand-off completeness: C1.0's
+release record already gives its placed digests, which are the reference
+rather than new ones from a rebuild; a draw's output folder must be one that
+no sign-off run empties (``make signoff-c`` empties C's sign-off folder);
+a stopped or failed draw does not count toward the caps, and its seed is
+run again.
