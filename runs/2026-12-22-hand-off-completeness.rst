@@ -658,5 +658,17 @@ wiring over it), and at the west end of the north band, where little is
 wired. No draw found a marker of a class beyond a stock block's, so nothing
 is listed open against either release for a metal-only change.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 03d50e6 with an empty HOME (ci-23) passed
+in 472 s: both products placed (38 s), both placed digest checks and both
+damaged digest cases through make, both maps from the table (244 of 325 and
+210 of 276), the draw case, equivalence of both placed netlists (55 s),
+the sign-off command's early checks (249 s) and the sources, bench, mutant
+and coverage checks (472 s). An earlier run of 4a3d61d under a bare
+environment stopped in synthesis for want of FLOW_HOME; 03d50e6 gives CI
+the installed place when the environment names none.
+
 Not done here: no window list of a draw on any other layout; no draw
 beyond the cap of ten per layout.

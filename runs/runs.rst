@@ -510,3 +510,13 @@ without the SRAMs (5,617.9 um2 for the eight).
      - 0 judged markers in every draw; 244 of 325 windows judged on 2.0 (15 draws), 210 of 276 on C1.0 (13 draws)
      - n/a
      - n/a
+   * - ci-23
+     - 2026-12-22-hand-off-completeness
+     - CI (``.ci/run``) on a clean clone of 03d50e6 with an empty HOME: both products placed, both placed digests equal, both damaged digest cases failing through make, both DRC maps from the table (244 of 325, 210 of 276), the draw case, equivalence, early checks, floorplan rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

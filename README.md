@@ -88,7 +88,8 @@ rebuilds both DRC window maps from the table of draws and sees draws that
 did not end left out, and runs for each product the equivalence check of
 its placed netlist against the RTL, the sign-off command's early checks on
 its placed design, and the floorplan and scan rules check with its own
-thresholds. `make signoff-ci` runs the same.
+thresholds. `make signoff-ci` runs the same. On a clean clone of 03d50e6 with
+an empty HOME it passed in 8 minutes (ci-23).
 
 | target (2.0; add `-c` for C1.0) | what it does |
 |---|---|
