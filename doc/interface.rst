@@ -197,8 +197,8 @@ bits 1 and 0 zero). Bits not listed read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4846_4D02
-     - block identifier; the last byte is the function revision (0x01 in releases 1.0 and 1.1, 0x02 in 1.2 and 2.0)
+     - 0x4846_4D03
+     - block identifier; the last byte is the function revision (0x01 in releases 1.0 and 1.1, 0x02 in 1.2, 2.0 and C1.0, 0x03 in 2.1 and C1.1)
    * - 0x004
      - LANE_ENABLE
      - RW
@@ -251,9 +251,11 @@ bits 1 and 0 zero). Bits not listed read 0 and ignore writes.
      - [23:0] exit minus entry, modulo 2^24
 
 ID names the function revision, that is the register map and the behaviour
-that software sees, and not the mask set. Release 2.0 has a new layout from
-all layers but the function of 1.2, so it reads 0x4846_4D02 as 1.2 does. The
-chip's own revision register tells the mask sets apart.
+seen at the ports, and not the mask set. Release 2.0 has a new layout from
+all layers but the function of 1.2, so it reads 0x4846_4D02 as 1.2 does.
+Releases 2.1 and C1.1 send the sync headers of IEEE 802.3 clause 49 (earlier
+releases send them reversed), so they read 0x4846_4D03. The chip's own
+revision register tells the mask sets apart.
 
 Every other address, every access that is not a word, and every write to a
 read-only register gets a two-cycle ERROR response and changes nothing.

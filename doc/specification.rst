@@ -135,17 +135,18 @@ are the sync header, bits 65 to 2 the payload, payload bit 0 in block bit 2.
      - sync header (bit 1, bit 0)
      - payload bits 63 to 0, before scrambling
    * - data: two words, no K flag, no error
-     - 1, 0 (value 01: bit 0 = 1)
+     - 1, 0 (bit 0 = 0 is sent first)
      - second word, first word
    * - hyperframe start: first word marked, K28.5 in character 0 only
-     - 0, 1 (value 10: bit 1 = 1)
+     - 0, 1 (bit 0 = 1 is sent first)
      - second word, first word bits 31 to 8, then 0x78
    * - error: anything else
      - 0, 1
      - 56 zero bits, then 0x1E
 
-Written as a two-bit value {bit 1, bit 0}, data blocks carry 2'b01 and the
-two control blocks 2'b10. Pairing starts at the first marked entry after
+Written as a two-bit value {bit 1, bit 0}, data blocks carry 2'b10 and the
+two control blocks 2'b01. On the line these are the sync headers 01 and 10
+of IEEE 802.3 clause 49. Pairing starts at the first marked entry after
 sync; words before it are dropped, since their pair phase is unknown. A start
 block needs both words clean: no error flag, and no K character but the
 marked word's K28.5. A marked word that arrives as the second word of a pair
@@ -249,17 +250,20 @@ signal) stops sending in that same cycle and the others go on. A lane reset
 raises neither loss of sync nor loss of signal. When it comes back it is armed
 again and rejoins at the group's next hyperframe start: at the cycle when
 the group's start payload word is due, a rejoining lane that holds a start
-with at most 250 words is released with the rest in that same cycle. A lane
-that has held a start since it came back but has none, or too many words,
-at that moment is later or earlier than the store can absorb. The group then
+and the word after it, with at most 250 words, is released with the rest in
+that same cycle. A word written in that cycle counts, because a lane that
+comes back with its old delay can be one write short through write jitter.
+A lane that has held a start since it came back but has none, only its start
+word, or too many words at that moment is later or earlier than the store
+can absorb. The group then
 raises realign for that lane and stops: every lane of the group gives up
 the start it holds, returns to armed and takes its next start, so the group
 is released afresh from the next hyperframe (about 67 us later) with all its
 lanes aligned. The group's start reference is the lowest-numbered released lane's
 hyperframe-start payload word, found by counting 4224 payload words from its
-release. A rejoining lane that holds only its start word is released as if
-it held two words with no phase, so its first word falls due when its second
-word is stored.
+release. A lane released as its second word is written is paced as if it
+held two words with no phase, so its first payload word falls due on the
+same cycle as that of a lane released with two words.
 
 A change of ``GROUP_MODE`` for a radio returns all its groups to armed, so a
 change into or out of value 3 re-arms every lane of that radio, the single

@@ -13,7 +13,7 @@ module reset_check_tb;
   localparam real CHECK_FROM = 100.0;
 
   // Registers
-  localparam logic [31:0] ID_VALUE = 32'h4846_4D02;
+  localparam logic [31:0] ID_VALUE = 32'h4846_4D03;
 
   // Ports
   logic [7:0] rx_clk;

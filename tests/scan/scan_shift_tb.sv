@@ -17,7 +17,7 @@ module scan_shift_tb;
   localparam logic [11:0] ADDR_GROUP_MODE = 12'h008;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h00C;
   localparam logic [11:0] ADDR_BUILDOUT_0 = 12'h020;
-  localparam logic [31:0] ID_VALUE = 32'h4846_4D02;
+  localparam logic [31:0] ID_VALUE = 32'h4846_4D03;
 
   function automatic int longest_chain();
     int length = 0;
