@@ -171,14 +171,31 @@ begins with a hyperframe-start block in bits 65 to 0. So does every payload
 word that begins a hyperframe, exactly 4224 payload words apart. The
 overhead words are as in the specification's ODUflex mapper section.
 
-A released lane sends its payload words paced at its input rate: its dwell
-(delay from the pins to odu_data) stays constant within one core cycle of
-write jitter and arbitration. The lanes of one group send their
-hyperframe-start words on the same cycle, apart from arbitration (at most
-seven cycles between lanes of one group).
+A released lane sends its payload words paced at its input rate. Its
+hyperframe-start words keep a constant dwell (delay from the pins to
+odu_data) within one core cycle of write jitter, plus arbitration. The
+other payload words vary around that dwell:
+
+- A word can leave one cycle sooner when it directly follows a word of its
+  own lane that arbitration held back, since a granted lane offers its next
+  word in the cycle of the grant.
+- A word can leave one cycle later where one 66-bit block completes two
+  store words, since the second is written a cycle after the first (one
+  word in 33).
+- In a lane that held F > 2 store words at release (build-out, or skew
+  within its group), the dwell varies by up to one block (about 8.6 core
+  cycles). Payload word k is released with store word F - 1 + 2k, and store
+  words arrive 33 for every 32 blocks.
+
+The lanes of one group send their hyperframe-start words on the same cycle,
+apart from write jitter and arbitration (at most seven cycles between lanes
+of one group). The lanes of a group must run at one frequency. Lanes of a
+group at different frequencies drift apart at the difference (about 14 core
+cycles per hyperframe at 200 ppm) and are not realigned.
 
 Latency from the pins to odu_data is at most 56 core cycles for a lane alone
-in its group at zero build-out. Each later cycle of build-out adds one.
+in its group at zero build-out. Each cycle of build-out adds one cycle to
+the dwell of the hyperframe-start words.
 
 Registers
 =========
@@ -233,7 +250,7 @@ bits 1 and 0 zero). Bits not listed read 0 and ignore writes.
      - BUILDOUT_N
      - RW
      - 0
-     - [11:0] build-out in core cycles; a group uses its lowest lane's
+     - [11:0] build-out in core cycles; a group uses the build-out of its lowest lane by GROUP_MODE, whether that lane is enabled or not
    * - 0x100 + 16N
      - ENTRY_N
      - RO
@@ -286,7 +303,7 @@ read-only register gets a two-cycle ERROR response and changes nothing.
      - a payload word was due that the store did not hold
    * - 6
      - FIT_ERROR
-     - the group could not be released because this lane held more than 250 words
+     - while the group counted its build-out, this lane came to hold more than 250 words, so the group could not be released; a group whose skew alone exceeds 250 words stays armed with no flag, and LANE_STATE shows its lanes waiting
    * - 7
      - REALIGN
      - this lane came back later or earlier than its running group could absorb, and the group was released afresh
@@ -310,7 +327,9 @@ GROUP_MODE re-arms every lane of that radio, whatever its group before and
 after: a change between values 0 and 3 re-arms lanes 2 and 3 too, although
 each stands alone in both values. A write of ones to STATUS_LO or STATUS_HI clears those
 flags in the core in the same way; a read shortly after the clear may still
-show the flag until the copy is refreshed.
+show the flag until the copy is refreshed. While core_rst_n is low the copy
+is not refreshed, so reads and irq show the flags as they last stood until
+the core leaves reset.
 
 Where requests meet
 -------------------
@@ -334,6 +353,8 @@ Where requests meet
      - round-robin order, starting after the lane served last; the other waits
    * - a lane's overhead word is ready while other lanes have payload words due
      - the payload words go first; the overhead word goes in the next cycle with no payload word waiting, and always before its own lane's next payload word
+   * - a lane's overhead word is ready and its own payload word is due
+     - the overhead word takes the payload word's place in the payload round, and the payload word follows at the lane's next turn; with both words ready in all eight lanes, the eight overhead words go first and then the eight payload words, each round starting after the lane served last, so the last payload word waits 15 cycles
    * - an SRAM write and a read in one cycle
      - the write goes first; the read follows in the next free cycle
    * - an AHB access whose address phase falls in the first hclk cycle after hresetn rises, or while the registers are still held in reset
@@ -341,9 +362,11 @@ Where requests meet
    * - an access in the first cycle after core_rst_n or rx_rst_n_N ends
      - completed normally with zero wait states; the configuration is resent to the core on its own
 
-While hresetn is low, and until the registers leave reset, hreadyout is low
-during any data phase addressed to the block. When no transfer is under way
-hreadyout is high.
+While hresetn is low, hreadyout is high, as AMBA AHB-Lite requires, and the
+outcome of a transfer whose data phase hresetn cuts is free. From the rise
+of hresetn until the registers leave reset, hreadyout is low during a data
+phase addressed to the block, as the table says. When no transfer is under
+way hreadyout is high.
 
 Resets
 ======
@@ -360,7 +383,8 @@ Resets
      - the registers keep their values and resend them when the reset ends;
        lanes then sync and release afresh
    * - rx_rst_n_N
-     - lane N's receiver, its elastic buffer and its core path
+     - lane N's receiver, its elastic buffer and its core path; lane N's
+       sticky status is kept
      - lane N syncs again and rejoins its group at a later hyperframe start;
        the other lanes lose nothing
    * - hresetn
@@ -369,7 +393,9 @@ Resets
        sticky status in the core is kept
 
 No port accepts a transfer while the logic behind it is in reset: the AHB
-slave holds hreadyout low, the lanes write nothing, and odu_valid stays low.
+slave takes none while hresetn is low and holds hreadyout low from its rise
+until the registers leave reset, the lanes write nothing, and odu_valid
+stays low.
 The pass-through bus has no reset and runs throughout.
 
 After any use of scan (test_mode or scan_en high), every domain must be

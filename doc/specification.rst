@@ -74,7 +74,8 @@ The hyperframe sync state machine has three states:
   lane returns to ``HUNT``.
 - ``SYNC``: every 16384 words the aligned word must hold K28.5 in character
   0; that word is marked as a hyperframe start. A missing one returns the
-  lane to ``HUNT`` and raises loss of sync.
+  lane to ``HUNT`` and raises loss of sync, and that word is searched for
+  K28.5 at once, as in ``HUNT``.
 
 A CPRI option 7 hyperframe is 256 basic frames of 64 decoded 32-bit words,
 16384 words or 66.67 us, and holds exactly one K28.5. Every other character
@@ -119,7 +120,12 @@ half in reset and then out of it before it reads anything.
 The core side also watches the write pointer. If it has not moved for 64
 core cycles the lane reports loss of signal, which covers a lane clock that
 stops without a reset. The lane is then treated as out of sync until the
-pointer moves again.
+pointer moves again. Only the lane's store and group stop and wait for the
+next hyperframe start, while the transcoder, scrambler and gearbox run on
+with the entries as they come. A stop of fewer than 64 core cycles raises no
+flag. It delays the lane's stream and output by its length, so the lane
+stays that far from the rest of its group until the group is released
+again.
 
 Transcoder and gearbox
 ----------------------
@@ -225,7 +231,10 @@ through three states:
 2. Counting. Starts are frozen. If any lane of the group comes to hold more
    than 250 words, the skew plus build-out does not fit the store: the group
    raises fit error for that lane and returns to armed, and its lanes take
-   the next start.
+   the next start. A lane that is disabled while the group counts is left
+   out, and the rest are released at the end of the count. A lane that stays
+   enabled but loses its start (reset, loss of sync or of signal) returns
+   the group to armed.
 3. Running. At the end of the count the group is released on one core
    cycle, provided every lane still holds at most 250 words. Each lane
    latches its held words F and the cycles P since its last store write
@@ -237,13 +246,28 @@ released once that lane syncs or is disabled. A fit error makes every lane
 of the group give up its start; giving up a start while armed raises no
 flag.
 
-After release a lane's payload words are paced so that each leaves a fixed
-time after its data arrived. Every store write is delayed by P cycles, and
-a payload word is due whenever the delayed count of held words is at least
-F. The dwell of each lane is then constant, and the lanes of a group leave
-together, within one cycle of write jitter, for as long as they run. The
-output rate of a lane follows its input rate exactly, and the store neither
-fills nor drains.
+After release a lane's payload words are paced at its input rate. Every
+store write is delayed by P cycles, and a payload word is due whenever the
+delayed count of held words is at least F, so payload word k leaves with
+store word F - 1 + 2k. The hyperframe-start words of each lane then keep a
+constant dwell, and those of a group leave together, within one cycle of
+write jitter, for as long as they run. The output rate of a lane follows its
+input rate exactly, and the store neither fills nor drains.
+
+Other payload words stay close to that dwell but not within one cycle. A
+word can leave a cycle early when it directly follows a word of its own lane
+that arbitration held back, since a granted lane offers its next word in
+the cycle of the grant. A word can leave a cycle late where one 66-bit block
+completes two store words, because the gearbox writes the second a cycle
+after the first (one word in 33). In a lane that held more than two words
+at release (build-out, or skew within its group), the dwell of the other
+payload words varies by up to one block (about 8.6 core cycles), because
+store words arrive 33 for every 32 blocks while word k waits for store word
+F - 1 + 2k.
+
+The lanes of a group must run at one frequency, as a radio's lanes do.
+Lanes of a group at different frequencies drift apart at the difference
+(about 14 core cycles per hyperframe at 200 ppm) and are not realigned.
 
 A lane that leaves a running group (disable, reset, loss of sync or of
 signal) stops sending in that same cycle and the others go on. A lane reset
@@ -304,22 +328,22 @@ overhead word is ready at once). Payload words come first: the scheduler
 serves the lanes with a payload word due in round-robin order, starting after
 the lane last served, and an overhead word goes only in a cycle in which no
 payload word is waiting. A lane's overhead word always precedes its own next
-payload word, so a lane whose payload word is due while its overhead word
-still waits competes with its overhead word in the payload round. With the
+payload word. A lane whose own payload word is due while its overhead word
+still waits enters the overhead word in the payload round in that word's
+place, and the payload word follows at the lane's next turn. With the
 output about half full, an overhead word usually waits only a few cycles.
-A granted lane offers its next word in the cycle of the grant, so a lane's
-overhead word and its due payload word leave on consecutive cycles, and a
-lane that has stopped running offers nothing, not even a word it still
-holds. The granted word passes an AND-OR multiplexer into the output
+A granted lane offers its next word in the cycle of the grant, and a lane
+that has stopped running offers nothing, not even a word it still holds. The granted word passes an AND-OR multiplexer into the output
 register. There is no backpressure.
 
 Lanes whose rows end together bunch their words. When all eight lanes run in
 phase, their rows end in the same burst of eight payload words, the next
 eight payload words fall due about 8.6 cycles later, and the eight overhead
 words find no free cycle before them. Each overhead word then joins its
-lane's payload round, and the last lane waits behind seven payload and
-seven overhead words, 14 cycles. About 24 words must leave within that
-window, so no one-word-per-cycle order does better.
+lane's payload round, so the order is the eight overhead words and then the
+eight payload words, each round starting after the lane served last. The
+last lane's payload word waits 15 cycles. About 24 words must leave within
+that window, so no one-word-per-cycle order does better.
 
 Delay monitor
 -------------
@@ -335,7 +359,10 @@ free-running core-cycle counter, in sixteenths of a core cycle:
   intervals, since the comma's first bit came that many bits before the end
   of its word. One unit interval is 1.7293 sixteenths of a core cycle.
 - Exit is the core clock edge at which ``odu_data`` first carries the start
-  block's first bit, that is the edge that loads the output register.
+  block's first bit, that is the edge that loads the output register. Where
+  a code error in the hyperframe's first pair turns the start block into an
+  error block, that payload word is stamped as the exit, with the
+  hyperframe's entry.
 - Dwell is exit minus entry, updated with both stamps on the same cycle,
   two cycles after the exit.
 
@@ -391,8 +418,9 @@ flop can be a mux-D scan flop.
        sticky status and the capture registers (every lane disabled); the
        configuration image is resent when it ends
    * - rx_rst_n_N
-     - lane N's receiver and elastic buffer and its core path; lane N
-       rejoins its group at a later hyperframe; other lanes are untouched
+     - lane N's receiver and elastic buffer and its core path, but not its
+       sticky status; lane N rejoins its group at a later hyperframe; other
+       lanes are untouched
    * - hresetn
      - the registers return to their defaults and that image, which
        disables every lane, is sent to the core
