@@ -152,7 +152,9 @@
       "+test=groups",
       "+test=errors",
       "+test=resets",
-      "+test=rejoin"
+      "+test=rejoin",
+      "+test=rearm",
+      "+test=pair"
     ]
   },
   "spec": "doc/specification.rst",
