@@ -385,8 +385,10 @@ Resets
    * - rx_rst_n_N
      - lane N's receiver, its elastic buffer and its core path; lane N's
        sticky status is kept
-     - lane N syncs again and rejoins its group at a later hyperframe start;
-       the other lanes lose nothing
+     - lane N syncs again and rejoins its group at a later hyperframe start,
+       and the lanes of other groups lose nothing; if lane N comes back later
+       or earlier than its group can absorb, the group raises REALIGN for it
+       and is released afresh
    * - hresetn
      - the registers (to their reset values) and the bus slave
      - the reset image, with every lane disabled, is sent to the core; the

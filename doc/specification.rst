@@ -419,8 +419,9 @@ flop can be a mux-D scan flop.
        configuration image is resent when it ends
    * - rx_rst_n_N
      - lane N's receiver and elastic buffer and its core path, but not its
-       sticky status; lane N rejoins its group at a later hyperframe; other
-       lanes are untouched
+       sticky status; lane N rejoins its group at a later hyperframe, or
+       its group realigns (Group aligner); lanes of other groups are
+       untouched
    * - hresetn
      - the registers return to their defaults and that image, which
        disables every lane, is sent to the core
@@ -1230,6 +1231,9 @@ releases are listed here.
    * - C1.0 (derivative C)
      - 2.0's netlist in a die of 225.072 x 112.320 um (derivative C's own outline), its own floorplan and pins; 2.0 rebuilt at the same commit to its digests
      - 314332c
+   * - 2.1 and C1.1
+     - sync headers of IEEE 802.3 clause 49 (earlier releases send them reversed), no store overflow when a clear meets a payload word's take, a rejoining lane released only with its second word stored; ID 0x4846_4D03; both products laid out again from all layers with the outlines and pins of 2.0 and C1.0
+     - 938b0e1
 
 Release 1.2 is a metal-only revision. The RTL, the scripts and the layout of
 1.1 stay as they are, and the change is a patch to a copy of the RTL with a
@@ -1240,6 +1244,6 @@ register block for the ID); the details are in the integration notes.
 
 From release 2.0 on, the change of 1.2 is in the RTL itself, and make no
 longer patches a copy. The layout of 2.0 is rebuilt from all layers, with the
-outline and pins of 1.1, and the testbench and model stay as 1.2 released
-them.
+outline and pins of 1.1. Releases 2.1 and C1.1 are again new layouts from all
+layers, of the mended RTL, and no metal-only change is kept for them.
 
