@@ -9,88 +9,136 @@ pins lie on the die edge on M4, M5 and M6, and the supply pins are M9 straps
 over the core. Inside, signals use M2 to M7, and the power grid uses M1, M7,
 M8 and M9, with M5 and M6 over the SRAMs.
 
-Every figure here comes from the layout of release 2.0, run rel20-1, which
-``make signoff THREADS=8`` built from commit b5931e3, from the project's own
-checks on it (run "checks on rel20-1") or from its sign-off run signoff-8,
-unless the text or a table names another run. Release 1.2 changed the 1.1
-layout in the metal layers only, as the next section describes, and kept
-every pin, clock arrival and budget of 1.1. Release 2.0 rebuilds the layout
-from all layers and keeps the pins and the outline of 1.1, but not the clock
-arrivals (see Revision 2.0).
+Every figure here comes from the layout of release 2.1, run rel21-1, which
+make built from commit 938b0e1, from the project's own checks on it (run
+"checks on rel21-1"), from the views' check on rel21-1 or from its sign-off
+run signoff-10, unless the text or a table names another run. Release 2.1
+is a new layout from all layers with the pins and the outline of 2.0, but
+not its clock arrivals (see Revision 2.1).
 What the ports carry is specified in the interface document, and how the
-block works in the specification. Derivative C, the same netlist in a smaller die, has notes
-of its own (``doc/integration_c.rst``) for what differs: outline, pins,
-clock arrivals and supply straps.
+block works in the specification. Derivative C, the same netlist in a
+smaller die, has notes of its own (Hilo-FHM derivative C integration) for
+what differs: outline, pins, clock arrivals and supply straps.
 
-Revision 1.2
+Revision 2.1
 ============
 
-Release 1.2 is the 1.1 layout with the metal-only change eco1. It reads
-``ID`` 0x4846_4D02 (1.0 and 1.1 read 0x4846_4D01), and ``GROUP_MODE``
-value 3, which 1.1 treats as 0, pairs a radio's lanes 0 and 1 (4 and 5) and
-leaves lanes 2 and 3 (6 and 7) alone. Software that must tell the function
-revisions apart reads ID. Changing a radio into or out of value 3 re-arms
-every lane of that radio, the single lanes included.
+Release 2.1 changes what is seen at the ports in three ways, and ``ID``
+reads 0x4846_4D03 (0x4846_4D02 in 1.2 and 2.0). Software that must tell the
+function revisions apart reads ID. Derivative C1.1 reads the same value,
+and the chip's own revision register tells the mask sets apart.
 
-The change rewires eight spare cells and 31 nets on V1 to V6 and M2 to M7.
-Cells, pins, the outline, the clock trees, the supply grid and M1, V7, M8,
-V8 and M9 are as in 1.1, so the top's floorplan, pin map, clock balancing
-and power connection stay as they are. The record of the change is
-``runs/2026-12-21-eco1.rst``.
+- The 66-bit blocks in each lane's ODUflex payload carry the sync headers of
+  IEEE 802.3 clause 49. A data block has bit 0 = 0 and bit 1 = 1, and a
+  start or error block has bit 0 = 1 and bit 1 = 0, bit 0 going first.
+  Earlier releases sent them reversed, so whatever demaps or checks the
+  streams beyond the ODU multiplexer must expect the clause 49 headers.
+- STORE_OVERFLOW is no longer raised falsely when a lane's store is cleared
+  (disable, GROUP_MODE change, loss of sync or signal, fit error, realign)
+  in the cycle in which its mapper takes a word.
+- A lane that rejoins a running group is released at the group's next start
+  only if it holds its start and the word after it, a word written in that
+  very cycle counting. Otherwise the group raises REALIGN for that lane and
+  is released afresh from the next hyperframe, about 67 us later. The rule
+  is in the specification, section Group aligner.
 
-.. list-table:: Spare cells used by eco1
+The pins and the outline are those of 2.0, which are 1.1's, so the top's
+floorplan and pin map stay as they are. We compared the abstract of rel21-1
+with that of rel20-1, whose layout was rebuilt from commit af143ec to the
+release's digests, and found the two files identical: the same 1,164 pins
+in the same order, with the same directions, layers and rectangles, on the
+same 248.832 x 127.440 um outline. The pin sections of the two routed DEFs
+agree as well.
+
+The block is not timing-identical to 2.0. The clock trees were built anew,
+and the mean arrivals at the block's registers moved by up to 28.2 ps, as
+the table shows. A top timed or balanced for 2.0 must re-time with 2.1's
+views and balance to the arrivals in section Clocks. Of the hand-off views,
+the abstract and the constraints are the same files as 2.0's, so the port
+budgets are unchanged. The GDS, the netlist, the parasitics, both Liberty
+views and the Gray-bus report are new.
+
+.. list-table:: Mean clock arrival at the registers in ps, finish reports of rel20-1 and rel21-1
    :header-rows: 1
 
-   * - group
-     - used
-     - left in the group
-   * - ``lane_path_2``, group 0
-     - NAND2 ``spare_lane_path_2_0``, NOR2 ``spare_lane_path_2_2``
-     - NAND2, NOR2, two INV, AO22, BUF, DFF
-   * - ``lane_path_5``, group 2
-     - NAND2 ``spare_lane_path_5_19``, NOR2 ``spare_lane_path_5_20``
-     - NAND2, NOR2, two INV, AO22, BUF, DFF
-   * - ``ahb_regs``, group 1
-     - NOR2 ``spare_ahb_regs_11`` and ``_12``, INV ``spare_ahb_regs_14``,
-       AO22 ``spare_ahb_regs_15``
-     - two NAND2, INV, BUF, DFF
+   * - clock
+     - SS, 2.0
+     - SS, 2.1
+     - FF, 2.0
+     - FF, 2.1
+   * - core_clk
+     - 255.8
+     - 270.5
+     - 167.1
+     - 175.8
+   * - rx_clk_0
+     - 168.9
+     - 148.0
+     - 105.6
+     - 93.9
+   * - rx_clk_1
+     - 165.2
+     - 145.4
+     - 103.4
+     - 91.7
+   * - rx_clk_2
+     - 153.3
+     - 174.6
+     - 94.9
+     - 112.4
+   * - rx_clk_3
+     - 149.2
+     - 147.3
+     - 94.5
+     - 92.4
+   * - rx_clk_4
+     - 144.7
+     - 163.8
+     - 92.8
+     - 101.7
+   * - rx_clk_5
+     - 173.7
+     - 150.3
+     - 111.4
+     - 93.5
+   * - rx_clk_6
+     - 165.3
+     - 137.1
+     - 103.1
+     - 87.8
+   * - rx_clk_7
+     - 135.7
+     - 158.5
+     - 85.7
+     - 102.3
+   * - hclk
+     - 177.5
+     - 168.8
+     - 114.8
+     - 108.7
 
-Every other group is untouched, so 694 of the 702 spares are free: 25 in
-lane path 2's three groups and in lane path 5's, 14 in ``ahb_regs``, and all
-of every other unit's groups.
-
-The views of 1.2 come from its own commit, a827959, where ``make
-handoff-eco1`` writes them into ``build/eco1/handoff``. Later commits no
-longer have that target. The abstract and the constraints are the same files
-as 1.1's. The GDS, the netlist, the parasitics, both Liberty views and the
-Gray-bus report are new. Against the block's own timing of 1.1, the AHB
-read data's worst late clock-to-output rises by 2.3 ps at SS (to 1,307.9
-ps, at hrdata[21]) and 0.8 ps at FF, the worst hready setup falls by 0.5 ps
-at SS, and every other interface figure of the views' check is unchanged to
-0.1 ps. The views' check of 1.2 found its largest difference, 2.0 ps at SS
-and 1.1 ps at FF, in the same arc (release build of a827959).
+No supply pin changed. VDD and VSS are the same M9 straps, and the supply
+nets of the routed DEF are identical to 2.0's, so the top's power
+connection stays as it is.
 
 Revision 2.0
 ============
 
-Release 2.0 has the function of 1.2 in its RTL and a layout rebuilt from all
-layers (run rel20-1). It is pin-compatible with 1.1 and 1.2. The pins, their
-order, layers and boxes are those of 1.1 on the same outline, so the top's
-floorplan and pin map stay as they are. With the new netlist the pin placer
-had moved 540 pins, so the floorplan now places every pin from a table of
-1.1's pin boxes, and the abstract of 2.0 was compared with 1.1's pin by pin.
+Release 2.0 was the first layout rebuilt from all layers, with the function
+of 1.2. Its floorplan places every pin from a table of 1.1's pin boxes, as
+2.1's does, so 1.1, 1.2, 2.0 and 2.1 have the same pins on the same
+outline. The grid gained M7 straps at row ends inside the block in 2.0,
+and the supply pins have stayed those of 1.1.
 
-It is not timing-identical. core_clk now reaches the block's registers on
-average 255.9 ps after the pin at SS (283.7 ps in 1.1) and 167.0 ps at FF
-(185.7 ps in 1.1), in the checks on rel20-1. A top balanced for 1.1 must
-therefore re-time with 2.0's views, and the section Clocks gives 2.0's
-arrivals for every clock.
+Revision 1.2
+============
 
-No supply pin changed. VDD and VSS stay on the same M9 straps, and the grid
-gained M7 straps at row ends inside the block only.
-
-ID stays 0x4846_4D02, because it names the function, which is 1.2's. The
-chip's own revision register tells the mask sets apart.
+Release 1.2 added ``GROUP_MODE`` value 3, which pairs a radio's lanes 0 and
+1 (4 and 5) and leaves lanes 2 and 3 (6 and 7) alone. Releases 1.0 and 1.1
+treat 3 as 0 and read ID 0x4846_4D01. Changing a radio into or out of value
+3 re-arms every lane of that radio, the single lanes included. 1.2 was a
+metal-only change of the 1.1 layout, and every later release has the value
+in its RTL.
 
 Pins
 ====
@@ -239,10 +287,10 @@ Clocks
 The port budgets count from the mean arrival of each clock at the block's
 registers (see Port budgets), so the top should balance each clock to that
 mean. For example, at SS a core_clk edge reaches the block's registers on
-average 255.9 ps after it reaches the core_clk pin (checks on rel20-1). The
+average 270.5 ps after it reaches the core_clk pin (checks on rel21-1). The
 top's registers that exchange data with the block on core_clk, such as the
 ODU multiplexer's capture registers, should see the same edge about
-255.9 ps after the block's core_clk pin does, and any difference beyond the
+270.5 ps after the block's core_clk pin does, and any difference beyond the
 uncertainty in the constraints comes out of the port budget. The Liberty
 views carry the insertion delay inside their arcs, so a top timed with them
 sees it without help. The figures below are for building the top's clock trees.
@@ -256,11 +304,13 @@ The clock report times the functional mode, as the hand-off views do, so we
 balance to its means. The mean is taken midway between the early and late
 arrival of each register, the insertion delay is the latest late arrival and
 the skew is the spread of the late arrivals, in ps from the clock pin. The
-core_clk sinks include the eight SRAM clock pins. They lie inside the
-flops' spread at both corners, so the earliest and the latest core_clk sink
-is a flop and the flops alone set the insertion delay and the skew.
+core_clk sinks include the eight SRAM clock pins. At SS they lie inside the
+flops' spread, so the flops alone set the insertion delay and the skew. At
+FF the earliest core_clk sink is lane 6's SRAM clock pin, which widens the
+skew from the flops' 25.0 ps to 25.8 ps. The latest sink is a flop at both
+corners.
 
-.. list-table:: Clock report, functional mode (checks on rel20-1)
+.. list-table:: Clock report, functional mode (checks on rel21-1)
    :header-rows: 1
 
    * - clock
@@ -273,76 +323,76 @@ is a flop and the flops alone set the insertion delay and the skew.
      - FF skew
    * - core_clk
      - 9,830 flops, 8 SRAMs
-     - 255.9
-     - 292.3
-     - 31.0
-     - 167.0
-     - 193.6
-     - 23.5
+     - 270.5
+     - 308.2
+     - 34.6
+     - 175.8
+     - 200.2
+     - 25.8
    * - rx_clk_0
      - 386
-     - 168.6
-     - 186.2
-     - 10.5
-     - 105.3
-     - 117.7
-     - 9.4
+     - 147.9
+     - 164.4
+     - 7.3
+     - 93.7
+     - 105.4
+     - 8.6
    * - rx_clk_1
      - 386
-     - 165.0
-     - 182.3
-     - 11.1
-     - 103.1
-     - 115.0
-     - 8.5
+     - 145.3
+     - 162.2
+     - 9.7
+     - 91.5
+     - 102.4
+     - 8.8
    * - rx_clk_2
      - 386
-     - 153.2
-     - 172.9
-     - 12.8
-     - 94.7
-     - 107.3
-     - 9.2
+     - 174.2
+     - 195.6
+     - 18.3
+     - 112.1
+     - 129.3
+     - 24.8
    * - rx_clk_3
      - 386
-     - 149.2
-     - 167.7
-     - 13.8
-     - 94.4
-     - 106.7
-     - 10.0
+     - 147.3
+     - 164.9
+     - 13.2
+     - 92.3
+     - 103.1
+     - 9.4
    * - rx_clk_4
      - 386
-     - 144.5
-     - 165.0
-     - 18.3
-     - 92.6
-     - 108.8
-     - 21.4
+     - 163.6
+     - 180.8
+     - 8.8
+     - 101.4
+     - 111.6
+     - 5.6
    * - rx_clk_5
      - 386
-     - 173.3
-     - 202.7
-     - 19.3
-     - 111.0
-     - 128.4
-     - 20.5
+     - 150.1
+     - 171.2
+     - 14.4
+     - 93.2
+     - 106.7
+     - 11.2
    * - rx_clk_6
      - 386
-     - 165.2
-     - 181.5
-     - 8.8
-     - 103.0
-     - 113.1
-     - 6.4
+     - 136.9
+     - 156.2
+     - 12.0
+     - 87.7
+     - 102.4
+     - 14.5
    * - rx_clk_7
      - 386
-     - 135.7
-     - 154.3
-     - 13.6
-     - 85.5
-     - 99.7
-     - 15.6
+     - 158.3
+     - 179.4
+     - 11.6
+     - 102.0
+     - 118.2
+     - 14.5
 
 Every figure is within the specification's targets, which are 320 ps of
 insertion delay and 50 ps of skew for core_clk and 350 ps and 80 ps for the
@@ -351,9 +401,9 @@ lane clocks.
 The clock report splits each clock's flops into those behind a gate and the
 free ones. On core_clk the tree builder clocks the free flops later to
 balance them against the gated ones, and the two sets arrive together. Their
-late means differ by 3.3 ps at SS and 2.0 ps at FF.
+late means differ by 2.6 ps at SS and 1.8 ps at FF.
 
-.. list-table:: core_clk flops, late arrival (checks on rel20-1)
+.. list-table:: core_clk flops, late arrival (checks on rel21-1)
    :header-rows: 1
 
    * - flops
@@ -364,28 +414,28 @@ late means differ by 3.3 ps at SS and 2.0 ps at FF.
      - FF mean
    * - behind the 109 gates
      - 7,436
-     - 269.0 to 292.3
-     - 278.0
-     - 171.7 to 193.6
-     - 180.4
+     - 274.3 to 308.2
+     - 293.4
+     - 175.2 to 200.2
+     - 189.7
    * - free
      - 2,394
-     - 261.3 to 288.9
-     - 274.7
-     - 170.2 to 186.0
-     - 178.4
+     - 273.6 to 306.2
+     - 290.8
+     - 177.9 to 195.9
+     - 187.9
 
 On each rx_clk_N, 270 of the 386 flops sit behind six gates. Their late mean
-is at most 9.1 ps from that of the free flops at SS and 15.4 ps at FF (both
-on rx_clk_4), and the skew in the table above includes it.
+is at most 8.4 ps from that of the free flops at SS and 12.4 ps at FF (both
+on rx_clk_2), and the skew in the table above includes it.
 
 The clock report does not cover hclk, and scan_clk is timed only in the
 shift mode. The finish stage reports every functional clock under the
-layout constraints, without the SRAM clock pins. On rel20-1 the two reports
+layout constraints, without the SRAM clock pins. On rel21-1 the two reports
 agree within 0.4 ps on every mean and 0.8 ps on every latest arrival. For
 hclk the finish report is the only source.
 
-.. list-table:: Finish report of rel20-1, extracted parasitics
+.. list-table:: Finish report of rel21-1, extracted parasitics
    :header-rows: 1
 
    * - clock
@@ -396,39 +446,38 @@ hclk the finish report is the only source.
      - FF latest
      - FF skew
    * - core_clk
-     - 255.8
-     - 292.3
-     - 31.1
-     - 167.1
-     - 193.9
-     - 23.5
+     - 270.5
+     - 308.2
+     - 34.6
+     - 175.8
+     - 200.3
+     - 24.9
    * - rx_clk_0 to rx_clk_7
-     - 135.7 to 173.7
-     - 154.3 to 203.5
-     - 8.8 to 19.3
-     - 85.7 to 111.4
-     - 100.0 to 129.1
-     - 6.4 to 21.4
+     - 137.1 to 174.6
+     - 156.6 to 196.4
+     - 7.3 to 18.3
+     - 87.8 to 112.4
+     - 102.8 to 129.9
+     - 5.6 to 24.9
    * - hclk
-     - 177.5
-     - 198.5
+     - 168.8
+     - 189.7
      - 16.2
-     - 114.8
-     - 131.3
-     - 16.7
+     - 108.7
+     - 124.3
+     - 16.5
 
 In the same report the registers on port paths stand close to the mean. The
-worst of the 660 on core_clk is 6.2 ps early at SS and 6.8 ps early at FF,
+worst of the 660 on core_clk is 2.7 ps late at SS and 3.0 ps early at FF,
 against the 47.1 ps (5% of the period) that the specification allows. The
-lane clocks' port registers are within 11.4 ps of their mean at SS and
-11.5 ps at FF, and hclk's within 9.3 ps and 9.0 ps.
+lane clocks' port registers are within 9.8 ps of their mean at SS and
+15.0 ps at FF (both on rx_clk_2), and hclk's within 7.7 ps and 8.2 ps.
 
 scan_clk reaches every register through the ten clock muxes in the shift
-mode, with scan_en holding every gate open. Its mean arrival over the
-13,972 registers is 340.2 ps at SS and 225.4 ps at FF (signoff-8), against
-342.1 ps and 227.5 ps in 1.1 (signoff-5). Buffers in front of the lane and
-bus muxes now bring those registers to about the core registers' arrival
-in shift, so the top's scan_clk balancing is unchanged in practice.
+mode, with scan_en holding every gate open. Its mean arrival at the
+registers is 372.3 ps at SS and 247.8 ps at FF, and the 1,907 registers on
+the shift mode's port paths lie within 15.7 ps of that mean at SS and
+10.5 ps at FF (signoff-10). The top balances scan_clk to this mean.
 
 Port budgets
 ============
@@ -487,9 +536,9 @@ The budgets assume that the top's clock at the far register differs from
 the block's mean arrival by no more than the uncertainty in the table, and
 that both sides carry the same 5% on-chip variation (0.95 early, 1.05 late).
 The block was timed with every input driven by ``BUFx4_ASAP7_75t_R`` and
-every output loaded with 5 fF. Sign-off meets every budget (signoff-8),
-with a worst setup slack of +131.7 ps at SS and a worst hold slack of
-+5.1 ps at FF over all paths and both modes.
+every output loaded with 5 fF. Sign-off meets every budget (signoff-10),
+with a worst setup slack of +125.4 ps at SS and a worst hold slack of
++7.1 ps at FF over all paths and both modes.
 
 core_rst_n, rx_rst_n_N and, in the functional mode, scan_in are taken as
 asynchronous inputs. Each is bounded to 700 ps from the pin to its
@@ -522,7 +571,9 @@ Resets.
    * - rx_rst_n_N
      - lane N's receiver, its elastic buffer and its core path
      - lane N syncs again and rejoins its group at a later hyperframe
-       start, and the other lanes lose nothing
+       start, and the lanes of other groups lose nothing. If lane N comes
+       back later or earlier than its group can absorb, the group raises
+       REALIGN and is released afresh (see Revision 2.1).
    * - hresetn
      - the registers and the bus slave
      - the reset values, with every lane disabled, are sent to the core,
@@ -585,11 +636,11 @@ The drop figure assumes that every M9 strap is fed, so the top must join all
 45 straps. The block's share of the chip's drop budget is 3% of 0.63 V,
 18.9 mV on each of VDD and VSS, counted from these pins. The drop in the
 top's own grid up to the pins comes out of the chip's remaining budget. The
-static drop of rel20-1 is 0.81% on VDD (5.7 mV) and 0.80% on VSS
-(5.6 mV) at the typical corner's 0.7 V, with the block drawing 29.2 mW in
-the bench workload (signoff-8). In 1.1 it was 2.18% on VDD and 2.08% on VSS
-(signoff-5). The M7 straps at the row ends that ran farthest from a stack
-took most of that back, and the supply pins are unchanged.
+static drop of rel21-1 is 1.28% on VDD (8.99 mV) and 0.89% on VSS
+(6.24 mV) at the typical corner's 0.7 V, with the block drawing 29.53 mW in
+the bench workload (signoff-10). The drop is within the block's goal of
+1.5%, but the power is above its goal of 29.4 mW, and that goal is the one
+check signoff-10 failed (see What was run).
 
 Routing over the block
 ======================
@@ -699,9 +750,9 @@ the nearest leaf of its domain's tree and remains outside the scan chains.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff``. It first brings
-the layout up to date, since it depends on the finish stage's database, and
-then builds each view from that layout.
+``make handoff`` writes the views into ``build/hilo_fhm/handoff``. It first
+brings the layout up to date, since it depends on the finish stage's
+database, and then builds each view from that layout.
 
 .. list-table:: Views
    :header-rows: 1
@@ -748,8 +799,9 @@ then builds each view from that layout.
 
 The mode constraints source their parts as ``constraints/NAME.sdc``, so
 they are read from the hand-off folder itself. They count the port budgets
-from the mean clock arrival through the sign-off command's
-``/opt/signoff/sdc.tcl``, which the top's flow must be able to read too.
+from the mean clock arrival through ``sdc.tcl``, a file of the sign-off
+command's installation that ``functional_ports.sdc`` sources, so the top's
+flow must be able to read it too.
 
 Views check
 -----------
@@ -776,9 +828,9 @@ on each: a missing abstract, an abstract with a line it cannot read, an
 abstract with haddr[0] moved, and an SS view with the rising setup of
 pt_in[7] 10 ps late.
 
-On rel20-1's views the largest difference was 1.5 ps at SS and 0.8 ps at
-FF, both in the hold of a pass-through input (pt_in[104] and pt_in[114],
-the views' check on rel20-1). On 1.1's views it was 2.1 ps and 1.1 ps.
+On rel21-1's views the largest difference was 1.4 ps at SS and 0.9 ps at
+FF, both in the hold of a pass-through input (pt_in[69] and pt_in[90], the
+views' check on rel21-1).
 
 Estimates
 =========
@@ -805,26 +857,35 @@ What was run
 
    * - run
      - what it gives here
-   * - rel20-1 (the layout of the release build of 2.0, ``make signoff
-       THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` on a clean checkout
-       of commit b5931e3)
+   * - rel21-1 (the layout of release 2.1, which make built from commit
+       938b0e1 at seven threads)
      - the pins, the layout, the finish report's clock arrivals and
        port-register offsets
-   * - checks on rel20-1 (``make checks`` in the same build)
+   * - checks on rel21-1 (``make checks THREADS=2`` in the same build)
      - the clock report above, and the Gray-bus report, whose worst pointer
-       path is 223.2 ps at SS and 104.0 ps at FF (lane 7; earlier editions gave
-       lane 6's 204.5 ps and 94.8 ps) with a spread of at most
-       61.2 ps and 26.6 ps, against limits of 700 ps and 100 ps. The SLVT
-       share, hold-cell count, scan-shift and reset checks passed as well.
-   * - signoff-8 (the sign-off run of the same build)
-     - the slack over all paths, scan_clk's mean arrival in the shift mode,
-       the static IR drop and the block's power
-   * - the views' check on rel20-1 (``make handoff THREADS=4`` in the same
+       path is 231.3 ps at SS and 108.6 ps at FF with a spread of at most
+       64.4 ps and 29.8 ps (all on lane 2), against limits of 700 ps and
+       100 ps. The SLVT share (2.67%, 1,606 of 60,232 cells), the hold-cell
+       count (2,392, limit 3,600), scan shift through all 32 chains and the
+       reset check passed as well.
+   * - signoff-10 (``make signoff THREADS=7 SIGNOFF_JOBS=7
+       SIGNOFF_FLAGS=--record`` in the same build)
+     - the slack over all paths, scan_clk's arrival in the shift mode, the
+       static IR drop and the block's power. Its verdict is SIGNOFF FAIL,
+       with 27 checks passed and the goals check failed on "power_mw: 29.53
+       (at most 29.4)". The other eight goals, among them setup slack and IR
+       drop, passed.
+   * - the views' check on rel21-1 (``make handoff THREADS=2`` in the same
        build)
      - the largest difference between the timing models and the block
-   * - gated-7 and signoff-5 (release 1.1)
-     - the figures of 1.1 quoted for comparison
+   * - rel20-1 (2.0's layout, rebuilt from commit af143ec to the release's
+       digests) and its views (``make handoff THREADS=2``)
+     - the mean clock arrivals of 2.0 in its finish report, and the
+       abstract that rel21-1's was compared with
 
-No top level exists yet,
-so nothing here has been timed flat with the chip, nor has the merged GDS
-with the SRAM layouts been checked. The SRAM has not been timed at SS or FF.
+No top level exists yet, so nothing here has been timed flat with the
+chip, nor has the merged GDS with the SRAM layouts been checked. The SRAM
+has not been timed at SS or FF. The own checks' damaged-input cases
+(``make check-cases``) and the proof of the elastic buffer (``make
+formal``) were not run on rel21-1, and no release run of sign-off was made
+for 2.1.

@@ -2,21 +2,107 @@
 Hilo-FHM derivative C integration
 =================================
 
-Derivative C is release 2.0's block, ``hilo_fhm``, laid out in a die a
+Derivative C is release 2.1's block, ``hilo_fhm``, laid out in a die a
 fifth smaller for a chip floorplan that gives the mapper less area. The
 netlist, the function, the ports, the constraints and port budgets, the
-clock, gating and scan structure and the spare cells are 2.0's; the
+clock, gating and scan structure and the spare cells are 2.1's. The
 outline, the pin positions, the clock arrivals and the supply straps are
 C's own and are given here. What the ports carry is in the interface
-document; how the block works, and C's floorplan, in the specification
-(section Derivative C). The integration notes of 2.0 hold everything that
-is the same for both, such as the resets, the port budgets and the spare
-cells; this page gives what differs.
+document, and how the block works, with C's floorplan, in the
+specification (section Derivative C). The release's own notes, Hilo-FHM
+integration, hold everything that is the same for both products, such as
+the resets, the port budgets and the spare cells, and this page gives what
+differs.
 
-Every figure here comes from C1.0's layout, run relc-1, built from
-commit 314332c with ``make signoff-c``, from the own checks on it
-(``make checks-c``) or from its sign-off run signoff-c1, unless the text
-names another run.
+Every figure here comes from C1.1's layout, run relc11-1, which make built
+from commit 938b0e1, from the own checks on it (run "checks on relc11-1"),
+from the views' check on relc11-1 or from its sign-off run signoff-c2,
+unless the text names another run.
+
+Revision C1.1
+=============
+
+C1.1 has the function of release 2.1 and reads ``ID`` 0x4846_4D03 (C1.0
+read 0x4846_4D02). Its 66-bit blocks carry the sync headers of IEEE 802.3
+clause 49, STORE_OVERFLOW is no longer raised falsely when a lane's store
+is cleared in the cycle in which its mapper takes a word, and a lane that
+rejoins a running group is released only if it holds its start and the
+word after it, or else the group realigns (REALIGN). What each change means
+for the top is in Hilo-FHM integration, section Revision 2.1.
+
+The pins and the outline are those of C1.0, so the top's floorplan and pin
+map stay as they are. We compared the abstract of relc11-1 with that of
+relc-1, whose layout was rebuilt from commit af143ec to C1.0's digests, and
+found the two files identical: the same 1,164 pins in the same order, with
+the same directions, layers and rectangles, on the same 225.072 x
+112.320 um outline. The pin sections of the two routed DEFs agree as well.
+No supply pin changed, and the supply nets of the routed DEF are identical
+to C1.0's.
+
+The clock trees were built anew, and the mean arrivals at the registers
+moved by up to 38.8 ps, as the table shows, so a top timed or balanced for
+C1.0 must re-time with C1.1's views. Of those views, the abstract and the
+constraints are the same files as C1.0's. The GDS, the netlist, the
+parasitics, both Liberty views and the Gray-bus report are new.
+
+.. list-table:: Mean clock arrival at the registers in ps, finish reports of relc-1 and relc11-1
+   :header-rows: 1
+
+   * - clock
+     - SS, C1.0
+     - SS, C1.1
+     - FF, C1.0
+     - FF, C1.1
+   * - core_clk
+     - 252.4
+     - 254.9
+     - 163.8
+     - 166.3
+   * - rx_clk_0
+     - 151.0
+     - 169.4
+     - 95.9
+     - 105.7
+   * - rx_clk_1
+     - 144.9
+     - 183.7
+     - 91.6
+     - 115.7
+   * - rx_clk_2
+     - 142.4
+     - 164.6
+     - 90.1
+     - 104.7
+   * - rx_clk_3
+     - 143.0
+     - 148.5
+     - 92.0
+     - 93.5
+   * - rx_clk_4
+     - 166.4
+     - 152.6
+     - 104.1
+     - 96.9
+   * - rx_clk_5
+     - 151.8
+     - 181.7
+     - 95.9
+     - 114.8
+   * - rx_clk_6
+     - 146.6
+     - 145.3
+     - 92.7
+     - 91.2
+   * - rx_clk_7
+     - 146.1
+     - 151.1
+     - 92.1
+     - 95.4
+   * - hclk
+     - 186.2
+     - 189.7
+     - 119.6
+     - 122.8
 
 Outline
 =======
@@ -26,21 +112,22 @@ The die is 225.072 x 112.320 um (25,280 um2). Its core of 220.752 x
 them holds no cells. The signal pins lie on the die edge on M4, M5 and M6,
 and the supply pins are M9 straps over the core. Inside, signals use M2 to
 M7, and the power grid uses M1, M7, M8 and M9, with M5 and M6 over the
-SRAMs. The macro in the abstract is named ``hilo_fhm``, as 2.0's is, since
-the netlist is the same; a chip that takes both products must keep their
-views apart by folder.
+SRAMs. The macro in the abstract is named ``hilo_fhm``, as 2.1's is, since
+the netlist is the same, so a chip that takes both products must keep
+their views apart by folder.
 
 Pins
 ====
 
-Every pin keeps 2.0's edge and 2.0's order along it, and stands on a whole
-track of its layer, at least two tracks (0.096 um on M4 and M5) from its
-neighbour. Positions are measured along the edge from the die's south-west
-corner, in x on the south and north edges and in y on the west and east
-edges; a span runs from the first pin centre of a group to the last. Pins on
-M4 and M5 are 24 nm wide and 84 nm deep, pins on M6 32 nm wide and 70 nm
-deep. The exact rectangles are in C's abstract. Within a group the pins are
-in 2.0's order, which is not bit order, except on the pass-through bus.
+Every pin keeps the edge and the order along it that it has in 2.1, and
+stands on a whole track of its layer, at least two tracks (0.096 um on M4
+and M5) from its neighbour. Positions are measured along the edge from the
+die's south-west corner, in x on the south and north edges and in y on the
+west and east edges. A span runs from the first pin centre of a group to
+the last. Pins on M4 and M5 are 24 nm wide and 84 nm deep, pins on M6 32 nm
+wide and 70 nm deep. The exact rectangles are in C's abstract. Within a
+group the pins are in 2.1's order, which is not bit order, except on the
+pass-through bus.
 
 .. list-table:: South edge, all on M5; lane N's tile starts at x = 2.16 + 27.594 N
    :header-rows: 1
@@ -122,23 +209,24 @@ end; lane 0's last pin stands 0.94 um from its tile's east end.
      - above the SRAM row (hclk at 99.084)
 
 The pass-through bus is centred on the SRAM row, which stands 2.16 um lower
-than in 2.0, so the bus runs 2.112 um lower than 2.0's (34.384 to 68.048 um).
+than in 2.1, so the bus runs 2.112 um lower than 2.1's (34.384 to 68.048 um).
 
 Clocks
 ======
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the top should balance each clock to C's means, which differ
-from 2.0's: at SS a core_clk edge reaches C's registers on average
-252.3 ps after the core_clk pin (2.0: 255.9 ps), at FF 163.5 ps (2.0: 167.0 ps).
-A top balanced for 2.0 must therefore re-time with C's views. The means,
-insertion delays and skews below come from the clock report in the
-functional mode, as for 2.0 (mean midway between each register's early and
-late arrival, insertion the latest late arrival, skew the spread of the late
-arrivals, in ps from the clock pin; core_clk's sinks include the eight SRAM
-clock pins).
+from 2.1's. At SS a core_clk edge reaches C's registers on average 254.8 ps
+after the core_clk pin, and at FF 166.1 ps (270.5 ps and 175.8 ps in 2.1,
+checks on rel21-1). A top balanced for 2.1 must therefore re-time with C's
+views. The means, insertion delays and skews below come from the clock
+report in the functional mode, as for 2.1. The mean is taken midway
+between each register's early and late arrival, the insertion delay is the
+latest late arrival and the skew the spread of the late arrivals, in ps
+from the clock pin. core_clk's sinks include the eight SRAM clock pins, and
+at FF the earliest of them, lane 6's, is also the earliest core_clk sink.
 
-.. list-table:: Clock report, functional mode (checks on relc-1)
+.. list-table:: Clock report, functional mode (checks on relc11-1)
    :header-rows: 1
 
    * - clock
@@ -151,89 +239,94 @@ clock pins).
      - FF skew
    * - core_clk
      - 9830 flops, 8 SRAMs
-     - 252.3
-     - 288.4
-     - 34.3
-     - 163.5
-     - 189.9
-     - 26.7
+     - 254.8
+     - 293.5
+     - 35.1
+     - 166.1
+     - 197.9
+     - 34.0
    * - rx_clk_0
      - 386 flops
-     - 150.8
-     - 170.9
-     - 10.1
-     - 95.5
-     - 108.9
-     - 13.5
+     - 169.0
+     - 185.7
+     - 9.4
+     - 105.4
+     - 117.5
+     - 9.0
    * - rx_clk_1
      - 386 flops
-     - 145.0
-     - 161.8
-     - 9.6
-     - 91.3
-     - 101.8
-     - 8.6
+     - 183.6
+     - 202.4
+     - 12.1
+     - 115.5
+     - 127.3
+     - 8.5
    * - rx_clk_2
      - 386 flops
-     - 142.2
-     - 162.4
-     - 14.8
-     - 89.8
-     - 106.4
-     - 17.4
+     - 164.5
+     - 185.5
+     - 16.0
+     - 104.5
+     - 122.5
+     - 21.6
    * - rx_clk_3
      - 386 flops
-     - 142.9
-     - 160.9
-     - 12.4
-     - 91.7
-     - 106.3
-     - 17.8
+     - 148.4
+     - 163.6
+     - 6.0
+     - 93.2
+     - 103.7
+     - 9.5
    * - rx_clk_4
      - 386 flops
-     - 166.2
-     - 183.2
-     - 8.9
-     - 103.8
-     - 113.9
-     - 4.4
+     - 152.7
+     - 169.9
+     - 13.4
+     - 96.8
+     - 108.7
+     - 12.5
    * - rx_clk_5
      - 386 flops
-     - 151.6
-     - 170.2
-     - 14.0
-     - 95.7
-     - 108.1
-     - 11.8
+     - 181.5
+     - 201.9
+     - 13.5
+     - 114.6
+     - 127.6
+     - 10.1
    * - rx_clk_6
      - 386 flops
-     - 146.4
-     - 164.8
-     - 12.4
-     - 92.4
-     - 105.8
-     - 11.4
+     - 145.5
+     - 161.2
+     - 10.6
+     - 91.3
+     - 101.4
+     - 6.9
    * - rx_clk_7
      - 386 flops
-     - 145.9
-     - 163.2
-     - 10.6
-     - 91.8
-     - 103.8
-     - 9.9
+     - 151.1
+     - 171.6
+     - 15.7
+     - 95.2
+     - 111.2
+     - 19.8
 
-hclk is reported by the sign-off command's clock check and the finish
-stage's report (signoff-c1 passes every clock item); the own clock report
-judges core_clk and the lane clocks. In shift, scan_clk reaches every domain
-through its clock mux with the lane and bus muxes evened out to the core
-registers' mean, as in 2.0.
+Every figure is within the targets of 320 ps and 50 ps for core_clk and
+350 ps and 80 ps for the lane clocks. The own clock report judges core_clk
+and the lane clocks, and hclk is reported by the finish stage and the
+sign-off command's clock check, which passed every item in signoff-c2. In
+the finish report of relc11-1, hclk reaches its registers on average
+189.7 ps after its pin at SS and 122.8 ps at FF, with a latest arrival of
+213.4 ps and 142.2 ps. In shift, scan_clk reaches every domain through its
+clock mux, as in 2.1. Its mean arrival at the registers is 340.6 ps at SS
+and 225.5 ps at FF, and the 1,904 registers on the shift mode's port paths
+lie within 23.8 ps of that mean at SS and 18.5 ps at FF (signoff-c2).
 
 Power
 =====
 
 The supply pins are the top layer of C's grid: 1.6 um M9 straps running
 north to south over the core, from y = 2.151 um to 110.960 um (VDD) and to
-110.169 um (VSS), a VDD and VSS pair every 10.8 um as in 2.0.
+110.169 um (VSS), a VDD and VSS pair every 10.8 um as in 2.1.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -254,19 +347,20 @@ north to south over the core, from y = 2.151 um to 110.960 um (VDD) and to
      - 1.6 um
      - 10.26 + 10.8 k, k = 0 to 19 (10.26 to 215.46)
 
-Below the pins the grid has 2.0's levels and pitches: the cells' M1 rails,
-0.288 um M7 straps with VDD and VSS alternating every 2.7 um and 13 more at
-row ends, and 1.6 um M8 straps alternating every 2.7 um. The drop figure
-assumes that every M9 strap is fed, so the top must join all 41. The
-block's share of the chip's drop budget is 2.0's: 3% of 0.63 V, 18.9 mV on
-each of VDD and VSS, counted from these pins. C1.0's static drop is
-0.81% on VDD (5.66 mV) and 0.94% on VSS (6.58 mV) at the typical corner's 0.7 V, with the block drawing 28.86 mW in
-the bench workload (signoff-c1).
+Below the pins the grid has 2.1's levels and pitches: the cells' M1
+rails, 0.288 um M7 straps with VDD and VSS alternating every 2.7 um and 13
+more at row ends, and 1.6 um M8 straps alternating every 2.7 um. The drop
+figure assumes that every M9 strap is fed, so the top must join all 41. The
+block's share of the chip's drop budget is 2.1's, 3% of 0.63 V or 18.9 mV
+on each of VDD and VSS, counted from these pins. C1.1's static drop is
+1.01% on VDD (7.07 mV) and 0.94% on VSS (6.61 mV) at the typical corner's
+0.7 V, with the block drawing 29.31 mW in the bench workload (signoff-c2).
+Both are within C's goals of 1.5% and 29.4 mW.
 
 Routing over the block
 ======================
 
-As for 2.0: over the block the top routes nothing below M8, and on M8 and
+As for 2.1, the top routes nothing over the block below M8, and on M8 and
 M9 only supply. The abstract closes M1 to M7 over the whole die and M8 over
 the block's M8 straps and vias, so the top should add a signal routing
 blockage on M8 and M9 over the block's outline.
@@ -275,16 +369,18 @@ Hand-off views
 ==============
 
 ``make handoff-c`` writes C's views into ``build/hilo_fhm_c/handoff``, made
-as 2.0's are (see 2.0's integration notes, section Hand-off views): the GDS
-with the SRAM cells empty, the abstract ``hilo_fhm.lef`` with C's outline,
-pins and supply straps, the Liberty views ``hilo_fhm_slow.lib`` and
-``hilo_fhm_fast.lib`` (each written in a session with one corner loaded, from
-the functional constraints without the input driving cell), the netlist and
-parasitics, the mode constraints and the Gray-bus report. The constraints
-are 2.0's files, since the port budgets are the same. The views' check then
-holds the abstract to C's routed DEF and compares every interface arc of
-each Liberty view with the block's own extracted timing within 3 ps:
-the largest difference was 1.7 ps at SS and 0.9 ps at FF, both in the late clock-to-output of hrdata[11], against 3 ps.
+as 2.1's are (see Hilo-FHM integration, section Hand-off views). They are
+the GDS with the SRAM cells empty, the abstract ``hilo_fhm.lef`` with C's
+outline, pins and supply straps, the Liberty views ``hilo_fhm_slow.lib``
+and ``hilo_fhm_fast.lib`` (each written in a session with one corner
+loaded, from the functional constraints without the input driving cell),
+the netlist and parasitics, the mode constraints and the Gray-bus report.
+The constraints are 2.1's files, since the port budgets are the same. The
+views' check then holds the abstract to C's routed DEF and compares every
+interface arc of each Liberty view with the block's own extracted timing
+within 3 ps. On relc11-1's views the largest difference was 1.8 ps at SS
+and 1.0 ps at FF, both in the hold of a lane 6 data input (rx_data_6[3] and
+rx_data_6[30], the views' check on relc11-1).
 
 What was run
 ============
@@ -294,18 +390,33 @@ What was run
 
    * - run
      - what it gives here
-   * - relc-1 (C's layout in the release build of C1.0, ``make
-       signoff-c THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` on a clean
-       checkout of commit 314332c)
-     - the pins, the supply straps and the layout
-   * - checks on relc-1 (``make checks-c`` in the same build)
-     - the clock report, the Gray-bus report, the SLVT share, the hold-cell
-       count, scan shift and the reset check
-   * - signoff-c1 (the sign-off run of the same build)
-     - the slack, the static IR drop and the block's power
-   * - the views' check on relc-1 (``make handoff-c THREADS=4`` in the
+   * - relc11-1 (C's layout of C1.1, which make built from commit 938b0e1
+       at seven threads)
+     - the pins, the supply straps, the layout and the finish report's
+       clock arrivals
+   * - checks on relc11-1 (``make checks-c THREADS=2`` in the same build)
+     - the clock report, and the Gray-bus report, whose worst pointer path
+       is 226.1 ps at SS and 103.1 ps at FF with a spread of at most 89.9 ps
+       and 38.4 ps (all on lane 2), against limits of 700 ps and 100 ps. The
+       SLVT share (2.61%, 1,589 of 60,790 cells), the hold-cell count
+       (3,016, limit 3,600), scan shift through all 32 chains and the reset
+       check passed as well.
+   * - signoff-c2 (``make signoff-c THREADS=7 SIGNOFF_JOBS=7
+       SIGNOFF_FLAGS=--record`` in the same build)
+     - the slack, scan_clk's arrival in the shift mode, the static IR drop
+       and the block's power. Its verdict is SIGNOFF PASS with 28 checks
+       passed, among them every goal, with a worst setup slack of +133.1 ps
+       at SS and a worst hold slack of +3.5 ps at FF over all paths and
+       both modes.
+   * - the views' check on relc11-1 (``make handoff-c THREADS=2`` in the
        same build)
      - the largest difference between C's timing models and the block
+   * - relc-1 (C1.0's layout, rebuilt from commit af143ec to its digests)
+       and its views (``make handoff-c THREADS=2``)
+     - the mean clock arrivals of C1.0 in its finish report, and the
+       abstract that relc11-1's was compared with
 
 No top level exists yet, so nothing here has been timed flat with the chip,
-nor has the merged GDS with the SRAM layouts been checked.
+nor has the merged GDS with the SRAM layouts been checked. The own checks'
+damaged-input cases (``make check-cases``) were not run on relc11-1, and no
+release run of sign-off was made for C1.1.
