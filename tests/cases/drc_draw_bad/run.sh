@@ -41,7 +41,9 @@ for name in stopped timed_out other_layout; do
         exit 1
     fi
 done
-if ! grep -v '^left out' "$case_dir/map_with_draws.txt" | cmp -s - "$case_dir/map.txt"; then
+# Table rows of earlier layouts are left out in both maps alike
+grep -v '^left out' "$case_dir/map.txt" > "$case_dir/map_counted.txt"
+if ! grep -v '^left out' "$case_dir/map_with_draws.txt" | cmp -s - "$case_dir/map_counted.txt"; then
     echo "drc_draw_bad: the map changed"
     exit 1
 fi
