@@ -858,7 +858,9 @@ What was run
    * - run
      - what it gives here
    * - rel21-1 (the layout of release 2.1, which make built from commit
-       938b0e1 at seven threads)
+       938b0e1 at eight layout threads; SHA-256 of the finish DEF
+       5a60bf14..., of the GDS with its dates zeroed b906875f..., of the
+       netlist 55cd61d9..., in full in ``flow/products/hilo_fhm.digests``)
      - the pins, the layout, the finish report's clock arrivals and
        port-register offsets
    * - checks on rel21-1 (``make checks THREADS=2`` in the same build)

@@ -391,7 +391,9 @@ What was run
    * - run
      - what it gives here
    * - relc11-1 (C's layout of C1.1, which make built from commit 938b0e1
-       at seven threads)
+       at eight layout threads; SHA-256 of the finish DEF 76bdbdfb..., of
+       the GDS with its dates zeroed b0bf8163..., of the netlist
+       9f9bcd7d..., in full in ``flow/products/hilo_fhm_c.digests``)
      - the pins, the supply straps, the layout and the finish report's
        clock arrivals
    * - checks on relc11-1 (``make checks-c THREADS=2`` in the same build)

@@ -3,8 +3,8 @@ Hilo-FHM releases and their records
 =====================================
 
 This document holds the history of the block's releases: the status,
-pictures, targets tables and comparisons of release 2.0 and derivative
-C1.0 as they were signed off, what each release changed, the power of each
+pictures, targets tables and comparisons of releases 2.1 and C1.1, and of
+release 2.0 and derivative C1.0 as they were signed off, what each release changed, the power of each
 release, how each was built, the hand-off views, and the notes on each
 product. The README keeps the short form: what the design is, one table of
 both products' targets and results, how to build and test, where things
@@ -12,8 +12,8 @@ are, what is open, and the releases table. Each figure names the run that
 made it; ``runs/runs.rst`` lists the runs and ``runs/`` holds a record of
 each run that decided something.
 
-Status at release C1.0 and pictures
-===================================
+Pictures of releases 2.1 and C1.1
+==================================
 
 .. image:: layout_units.png
    :width: 49%
@@ -24,7 +24,7 @@ Status at release C1.0 and pictures
    :alt: Routed layout with the M7 and M9 supply straps
 
 
-Release 2.0: the left picture colours each cell by its unit: lane receivers and elastic
+Release 2.1 (rel21-1): the left picture colours each cell by its unit: lane receivers and elastic
 buffers (blue, south edge), transcoders and gearboxes (green, in the SRAM
 channels), lane stores (teal), mappers and scheduler (orange), delay
 monitors (yellow), registers (red), pass-through stages (brown, at both
@@ -52,7 +52,7 @@ Every own check passes on both layouts.
    :alt: core_clk nets of derivative C over the SRAM row
 
 
-The pictures show every core_clk net of 2.0 (left) and of C (right, to the
+The pictures show every core_clk net of 2.1 (left) and of C1.1 (right, to the
 same scale), from the mux above the SRAM row through the trunk and the ten
 taps to the registers, with the SRAMs in pale blue.
 
@@ -65,7 +65,89 @@ taps to the registers, with the SRAMs in pale blue.
    :alt: Derivative C routed, with the M7 and M9 supply straps
 
 
-Derivative C by unit (left, colours as above) and routed (right).
+Derivative C1.1 (relc11-1) by unit (left, colours as above) and routed (right).
+
+Releases 2.1 and C1.1
+=====================
+
+Both products were laid out again from all layers from commit 938b0e1,
+after three faults seen at the ports were mended in the RTL (8df500d): the
+66-bit blocks now carry the sync headers of IEEE 802.3 clause 49, a clear
+of a lane's store that meets its mapper's take no longer raises
+STORE_OVERFLOW, and a rejoining lane is released at its group's start only
+with its second word stored, or the group realigns. ID reads 0x4846_4D03.
+The testbench gained the runs ``rearm`` and ``pair`` and a corrected
+``rejoin`` run, each failing on the RTL before its mend. The ECO stage now
+times the hold of every shift input 10 ps early, because sign-off read
+those paths 3 to 9 ps worse than the layout's own extraction. The outlines,
+pins and abstracts are those of 2.0 and C1.0. The record is
+``runs/2026-12-23-release-2-1.rst``.
+
+.. list-table:: Main figures against the previous releases
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (signoff-8, checks on rel20-1)
+     - 2.1 (signoff-10, checks on rel21-1)
+     - C1.0 (signoff-c1, checks on relc-1)
+     - C1.1 (signoff-c2, checks on relc11-1)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on the power goal alone (listed in ``signoff/pending``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS, func / shift
+     - +131.7 / +307.4 ps
+     - +125.4 / +199.9 ps
+     - +97.1 / +363.2 ps
+     - +133.1 / +217.5 ps
+   * - hold at FF, func / shift
+     - +8.7 / +5.1 ps
+     - +7.7 / +7.1 ps
+     - +4.5 / +4.5 ps
+     - +3.5 / +3.5 ps
+   * - core_clk insertion, skew at SS
+     - 292.3, 31.0 ps
+     - 308.2, 34.6 ps
+     - 288.4, 34.3 ps
+     - 293.5, 35.1 ps
+   * - Gray bit path, spread at SS
+     - 223.2, 61.2 ps
+     - 231.3, 64.4 ps
+     - 209.5, 73.8 ps
+     - 226.1, 89.9 ps
+   * - hold cells
+     - 2,389
+     - 2,392
+     - 2,795
+     - 3,016
+   * - workload power
+     - 29.20 mW
+     - 29.53 mW (goal 29.4 mW)
+     - 28.86 mW
+     - 29.32 mW
+   * - static drop, VDD / VSS
+     - 0.81% / 0.80%
+     - 1.28% / 0.89%
+     - 0.81% / 0.94%
+     - 1.01% / 0.94%
+   * - cells, synthesized / placed
+     - 51,723 / 60,082
+     - 51,836 / 60,232
+     - 51,723 / 60,307
+     - 51,836 / 60,790
+   * - views against the block, SS / FF
+     - 1.5 / 0.8 ps
+     - 1.4 / 0.9 ps
+     - 1.7 / 0.9 ps
+     - 1.8 / 1.0 ps
+
+2.1's workload power rose 0.33 mW over 2.0's. Both layouts were compared
+by instance on the same workload, 2.0's rebuilt from af143ec to its
+release digests (rbm-3, power 29.20 mW in the run p20): 0.20 mW lies in the
+intermediate buffers of the clock trees, most under the four south taps
+(82 buffers against 48), 0.05 mW in the leaf buffers and the rest in small
+changes. The tree builder placed those levels anew for 2.1's netlist.
 
 Products
 ========
@@ -95,8 +177,8 @@ Products
      - ``build/hilo_fhm/``
      - ``build/hilo_fhm_c/``
    * - release
-     - 2.0 (b5931e3), rebuilt to its digests
-     - C1.0 (314332c)
+     - 2.1 (938b0e1)
+     - C1.1 (938b0e1)
 
 
 Both configurations include the block's locked limits
@@ -625,7 +707,20 @@ Releases
      - 314332c, with 2.0 rebuilt there to its digests
      - signoff-c1, release-c1; 2.0: signoff-9
      - ``runs/2026-12-22-release-c1-0.rst``
+   * - 2.1 and C1.1
+     - this main line
+     - 938b0e1
+     - signoff-10, signoff-c2
+     - ``runs/2026-12-23-release-2-1.rst``
 
+Releases 2.1 and C1.1 were built in one checkout of the main line: ``make
+THREADS=8 synth``, then ``make THREADS=7 finish`` and ``make THREADS=7
+finish-c`` side by side, the digests written into
+``flow/products/PRODUCT.digests``, then side by side ``make signoff
+THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` and the same for ``-c``
+(signoff-10, signoff-c2 and the own checks), with ``make handoff``, ``make
+handoff-c``, ``make check-cases`` and ``make formal`` beside them. The
+commits after 938b0e1 change documents, records and digests only.
 
 Release 2.0 was built from a clone of this repository at b5931e3 with an
 empty build folder: ``make signoff THREADS=8 SIGNOFF_JOBS=7
@@ -648,21 +743,22 @@ else beside it (release-c1). The commits after it change documents and
 records only.
 
 A tag does not travel with the landed branch, so this table names each
-release's commit. Both products build from the main line: `make signoff
-THREADS=8` rebuilds 2.0 and stops unless its finish digests match, and
-``make signoff-c THREADS=8`` builds C1.0. Release 2.0 also builds from its own
-commit with ``git checkout b5931e3`` and ``make signoff THREADS=8``, release 1.2 with `git
-checkout a827959``, release 1.1 with ``git checkout a397a73` and release 1.0
-with ``git checkout a0100d0`` and ``make handoff THREADS=6``. Run at the older
-commits today, the sign-off command's lock check fails, because it compares
-each old commit with the current locked set (the locked limits, and the
-locked testbench and model as 1.2 released them), which has moved since.
-Each older release's verdict is therefore the one in its record.
+release's commit. Both products of 2.1 and C1.1 build from the main line:
+``make signoff THREADS=8`` and ``make signoff-c THREADS=8`` stop unless the
+finish digests match. Releases 2.0 and C1.0 build from commit af143ec with
+the same targets (their layouts were rebuilt there to every release digest
+in rbm-2 and again in rbm-3), release 2.0 also from b5931e3, release 1.2
+from a827959, release 1.1 from a397a73 and release 1.0 from a0100d0 with
+``make handoff THREADS=6``. Run at the older commits today, the sign-off
+command's lock check fails, because it compares each old commit with the
+current locked set (the locked limits and the locked reference model),
+which has moved since. Each older release's verdict is therefore the one
+in its record.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of 2.0's routed block into
+``make handoff`` writes the views of 2.1's routed block into
 ``build/hilo_fhm/handoff`` and ``make handoff-c`` those of derivative C into
 ``build/hilo_fhm_c/handoff``; each then checks them against its own layout
 (``make handoff-check``, ``make handoff-check-c``):
@@ -691,8 +787,8 @@ timer, and compares every interface port's setup, hold and clock-to-output
 arc with the block's own extracted timing within 3 ps. The integration
 notes give the pin map, the clock arrivals for balancing at the top, the
 port budgets, the power pins and the block's share of the drop budget: 
-``doc/integration.rst`` for 2.0 and ``doc/integration_c.rst`` for what differs
-in derivative C. Both products' views name the macro ``hilo_fhm``, since the
+``doc/integration.rst`` for 2.1 and ``doc/integration_c.rst`` for what differs
+in derivative C1.1. Both products' views name the macro ``hilo_fhm``, since the
 netlist is the same.
 
 Notes on each product at release C1.0

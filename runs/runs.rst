@@ -520,3 +520,113 @@ without the SRAMs (5,617.9 um2 for the eight).
      - n/a
      - n/a
      - n/a
+   * - bench-pre
+     - 2026-12-23-release-2-1
+     - testbench on the RTL of 84ecb53: five of five runs fail at bit 0 of a hyperframe's first payload word against the model with clause 49 headers; with the header mend alone, rearm, pair and rejoin fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - b21-1 (pre21)
+     - 2026-12-23-release-2-1
+     - GDS, 2.1 from 8df500d; sign-off without the bench checks
+     - +118.3 (extracted)
+     - 0
+     - +5.8 (FF); -2.2 (FF, shift, sign-off)
+     - 0
+     - router 0
+     - 60,194
+     - 9,804
+   * - bc11-1 (prec11)
+     - 2026-12-23-release-2-1
+     - GDS, C1.1 from 8df500d; sign-off without the bench checks
+     - +116.6 (extracted)
+     - 0
+     - +5.4 (FF); slack 48 of 48 in sign-off
+     - 0
+     - router 0
+     - 60,778
+     - 9,815
+   * - b21-2 (signoff-10a)
+     - 2026-12-23-release-2-1
+     - GDS, 2.1 with the scan_in hold guard (df49a65); sign-off stopped
+     - +115.8 (extracted)
+     - 0
+     - +5.2 (FF); -0.1 (FF, shift, sign-off)
+     - 0
+     - router 0
+     - 60,079
+     - 9,772
+   * - bc11-2 (signoff-c2a)
+     - 2026-12-23-release-2-1
+     - GDS, C1.1 with the scan_in hold guard; sign-off stopped with 2.1's
+     - +98.9 (extracted)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - router 0
+     - 61,243
+     - 9,856
+   * - b21-3 (signoff-10b)
+     - 2026-12-23-release-2-1
+     - GDS, 2.1 with the guard on every shift input in the layout constraints (1c3dfd6)
+     - +86.5 (extracted); +92.8 (sign-off)
+     - 0
+     - +5.2 (FF); +5.8 (FF, sign-off)
+     - 0
+     - 0 judged in the default draw
+     - 60,022
+     - 9,769
+   * - bc11-3 (signoff-c2b)
+     - 2026-12-23-release-2-1
+     - GDS, C1.1 with the same constraints; 3,614 hold cells, power 29.567 mW
+     - +84.1 (extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 judged in the default draw
+     - 61,348
+     - 9,873
+   * - rel21-1 (signoff-10)
+     - 2026-12-23-release-2-1
+     - GDS, release 2.1 from 938b0e1 (guard at the ECO stage); SIGNOFF FAIL on the power goal alone (29.53 mW)
+     - +118.3 (extracted); +125.4 (sign-off)
+     - 0
+     - +7.8 (FF); +7.1 (FF, sign-off)
+     - 0
+     - router 0; 0 judged in the default draw (65 of 325 windows)
+     - 60,232
+     - 9,806
+   * - relc11-1 (signoff-c2)
+     - 2026-12-23-release-2-1
+     - GDS, release C1.1 from 938b0e1; SIGNOFF PASS
+     - +116.6 (extracted); +133.1 (sign-off)
+     - 0
+     - +5.5 (FF); +3.5 (FF, sign-off)
+     - 0
+     - router 0; 0 judged in the default draw (56 of 276 windows)
+     - 60,790
+     - 9,815
+   * - rbm-3 (p20)
+     - 2026-12-23-release-2-1
+     - 2.0 and C1.0 rebuilt from af143ec in a second checkout, every digest equal to the release records'; power of 2.0 on the workload
+     - n/a (identical to rel20-1 and relc-1)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 60,082; 60,307
+     - 9,764; 9,736
+   * - draws-30
+     - 2026-12-23-release-2-1
+     - DRC seed draws 1 to 3 on rel21-1 and on relc11-1, beside the default draws of signoff-10 and signoff-c2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in every draw; 165 of 325 windows judged on 2.1 (4 draws), 147 of 276 on C1.1 (4 draws)
+     - n/a
+     - n/a
