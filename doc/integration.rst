@@ -888,6 +888,7 @@ What was run
 No top level exists yet, so nothing here has been timed flat with the
 chip, nor has the merged GDS with the SRAM layouts been checked. The SRAM
 has not been timed at SS or FF. The own checks' damaged-input cases
-(``make check-cases``) and the proof of the elastic buffer (``make
-formal``) were not run on rel21-1, and no release run of sign-off was made
-for 2.1.
+(``make check-cases``) all failed as they must on rel21-1's build, and the
+proof of the elastic buffer (``make formal``) passed. No release run of
+sign-off was made for 2.1, which cannot pass the release bars while its
+power goal is open.

@@ -420,5 +420,8 @@ What was run
 
 No top level exists yet, so nothing here has been timed flat with the chip,
 nor has the merged GDS with the SRAM layouts been checked. The own checks'
-damaged-input cases (``make check-cases``) were not run on relc11-1, and no
-release run of sign-off was made for C1.1.
+damaged-input cases (``make check-cases``) all failed as they must on
+relc11-1's build. The release run of sign-off on relc11-1 (release-c2,
+``signoff run signoff/hilo_fhm_c.toml --release -j 8``, alone on the
+machine) gave SIGNOFF PASS with 29 checks passed and all 19 recorded
+figures held.

@@ -710,7 +710,7 @@ Releases
    * - 2.1 and C1.1
      - this main line
      - 938b0e1
-     - signoff-10, signoff-c2
+     - signoff-10; signoff-c2, release-c2
      - ``runs/2026-12-23-release-2-1.rst``
 
 Releases 2.1 and C1.1 were built in one checkout of the main line: ``make
@@ -719,8 +719,12 @@ finish-c`` side by side, the digests written into
 ``flow/products/PRODUCT.digests``, then side by side ``make signoff
 THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` and the same for ``-c``
 (signoff-10, signoff-c2 and the own checks), with ``make handoff``, ``make
-handoff-c``, ``make check-cases`` and ``make formal`` beside them. The
-commits after 938b0e1 change documents, records and digests only.
+handoff-c``, ``make check-cases`` and ``make formal`` beside them, and last,
+alone on the machine, ``signoff run signoff/hilo_fhm_c.toml --release -j 8``
+with its own ``--out`` (release-c2: SIGNOFF PASS, 29 passed, record 19 of
+19). 2.1 had no release run, since its power goal is open. The commits
+after 938b0e1 change documents, records, digests and one own test case
+only.
 
 Release 2.0 was built from a clone of this repository at b5931e3 with an
 empty build folder: ``make signoff THREADS=8 SIGNOFF_JOBS=7

@@ -235,10 +235,39 @@ stands in ``signoff/pending``. C1.1 drew 29.32 mW, inside the goal; its
 first layout with the guard in the layout constraints (bc11-3) had drawn
 29.57 mW, with 73 more clock buffers.
 
+Release run of C1.1
+-------------------
+
+``signoff run signoff/hilo_fhm_c.toml --release -j 8 --out
+build/signoff/release-c2`` in the same checkout, alone on the machine, in 31
+minutes::
+
+    PASS  goals        12 of 12 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS hilo_fhm_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI and rebuild
+--------------
+
+``.ci/run`` on a clean clone of 130c792 with an empty HOME passed in 668 s
+(ci-30): both placed digests equal, both damaged digest cases failing
+through make, both DRC maps from the table (165 of 325, 147 of 276), the
+draw case, equivalence of both placed netlists, the early checks, the
+floorplan and scan rules, and lock, design, bench, mutants and coverage of
+``hilo_fhm`` with the seven bench runs. In the same clone ``make finish``
+and ``make finish-c`` then reproduced every finish digest of rel21-1 and
+relc11-1 (rbm-4).
+
+``make check-cases`` passed once the DRC draw case no longer compared the
+"left out" lines of the earlier layouts' table rows (a93868e); every own
+check fails on its damaged input. ``make formal`` passed (k-induction at
+depths 6 and 12, 17 fault tasks fail).
+
 Not run or still open
 ---------------------
 
-- No run under the release bars (``--release``) for either product.
+- No run under the release bars (``--release``) for 2.1, which cannot pass
+  them with its power goal open.
 - Flat timing with a top level has not been run.
 - The testbench's weaknesses: the re-arm run hits a clear that meets a
   take through writes timed to the lanes' ideal clock edges (the trial with

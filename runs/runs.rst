@@ -630,3 +630,23 @@ without the SRAMs (5,617.9 um2 for the eight).
      - 0 judged markers in every draw; 165 of 325 windows judged on 2.1 (4 draws), 147 of 276 on C1.1 (4 draws)
      - n/a
      - n/a
+   * - ci-30, rbm-4
+     - 2026-12-23-release-2-1
+     - CI (``.ci/run``) on a clean clone of 130c792 with an empty HOME, passed in 668 s; then in the same clone both layouts to GDS, every finish and placed digest equal to ``flow/products/``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 60,232; 60,790
+     - n/a
+   * - release-c2
+     - 2026-12-23-release-2-1
+     - sign-off of relc11-1 under the release bars, alone on the machine: SIGNOFF PASS, 29 passed, record 19 of 19
+     - +133.1 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0 judged in the default draw
+     - 60,790
+     - 9,815

@@ -17,10 +17,10 @@ release 2.1 (`hilo_fhm`, die 248.832 x 127.440 um, the outline frozen with
 the RTL) and derivative C1.1 (`hilo_fhm_c`, 225.072 x 112.320 um, a fifth
 less area). Both were laid out from all layers from commit 938b0e1, with
 the outlines and pins of 2.0 and C1.0. C1.1 is signed off (SIGNOFF PASS in
-signoff-c2). 2.1 is not: signoff-10 passed every check but the project's
+signoff-c2, and under the release bars in release-c2). 2.1 is not: signoff-10 passed every check but the project's
 power goal, 29.53 mW against 29.4 mW, which stands in `signoff/pending`.
 
-<img src="doc/layout_units.png" width="60%" alt="Release 2.0 placed, each cell coloured by its unit: lane tiles along the south edge, the SRAM row with transcoders and gearboxes in its channels, stores, mappers, delay monitors and registers in the north band">
+<img src="doc/layout_units.png" width="60%" alt="Release 2.1 placed, each cell coloured by its unit: lane tiles along the south edge, the SRAM row with transcoders and gearboxes in its channels, stores, mappers, delay monitors and registers in the north band">
 
 Release 2.1, each cell coloured by its unit: lane receivers and elastic
 buffers (blue), transcoders and gearboxes (green, in the SRAM channels),
@@ -66,7 +66,7 @@ OCV. The DRC row counts the draws of `runs/drc_draws.tsv` on these layouts.
 | coverage, mutants | every line and branch or a reason; at least 85% (all), 70% (control) | 100% of lines and branches; 93.3% and 95% | the same | signoff-10; signoff-c2 |
 | timing models against the block | within 3 ps | 1.4 ps at SS, 0.9 ps at FF | 1.8 ps at SS, 1.0 ps at FF | views' check on each layout |
 | elastic buffer order, fill and Gray steps | proved | k-induction at depths 6 and 12, 17 fault tasks fail | (same RTL) | `make formal` |
-| rebuilt byte for byte | the digests in `flow/products/` | finish and placed digests | finish and placed digests | CLEAN |
+| rebuilt byte for byte | the digests in `flow/products/` | finish and placed digests match | finish and placed digests match | rbm-4 (clean clone of 130c792) |
 
 The layouts were built by make in one checkout of 938b0e1 and their SHA-256
 digests written into `flow/products/PRODUCT.digests` (the GDS hashed with
@@ -93,8 +93,8 @@ rebuilds both DRC window maps from the table of draws and sees draws that
 did not end left out, and runs for each product the equivalence check of
 its placed netlist against the RTL, the sign-off command's early checks on
 its placed design, and the floorplan and scan rules check with its own
-thresholds. `make signoff-ci` runs the same. On a clean clone of CI_COMMIT with
-an empty HOME it passed in CI_TIME (ci-30).
+thresholds. `make signoff-ci` runs the same. On a clean clone of 130c792 with
+an empty HOME it passed in 11 minutes (ci-30).
 
 | target (2.1; add `-c` for C1.1) | what it does |
 |---|---|
@@ -136,9 +136,11 @@ with NumPy as installed on the machine, with the ASAP7 kit under
 
 ## Closed and open
 
-Closed for both products: every sign-off check of signoff-10 and
-signoff-c2 (C1.1: SIGNOFF PASS, 28 passed), every own check, the views'
-check, `make check-cases` and `make formal`. The three faults mended in
+Closed for both products: every own check, the views' check, `make
+check-cases`, `make formal` and the rebuild of each layout to its digests.
+C1.1 passes every sign-off check (SIGNOFF PASS in signoff-c2, 28 passed,
+and under the release bars in release-c2, 29 passed),
+and 2.1 every one but the power goal (signoff-10, 27 passed). The three faults mended in
 2.1 and C1.1 each have a testbench run that fails on the RTL before the
 mend (the record is `runs/2026-12-23-release-2-1.rst`).
 
@@ -185,7 +187,6 @@ Open for derivative C1.1:
   2.1's 2,392.
 - Both products' views name the macro `hilo_fhm`; a chip that holds both
   keeps them apart by folder. No flat top-level timing has been run.
-- RELEASE_C
 - What is open for 2.1 in the testbench, the mutants, the SRAM view and
   the abstract holds for C too.
 
@@ -198,7 +199,7 @@ Open for derivative C1.1:
 | 1.2 | 07b4f7b (tag `v1.2`) | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
 | 2.0 | 2633cf6 (tag `v2.0`) | b5931e3 | signoff-8, release-4 | `runs/2026-12-21-release-2-0.rst` |
 | C1.0 (derivative C) | c0e8e76 (tag `c1.0`) | 314332c, with 2.0 rebuilt there to its digests | signoff-c1, release-c1; 2.0: signoff-9 | `runs/2026-12-22-release-c1-0.rst` |
-| 2.1 and C1.1 | this main line (documents and records after 938b0e1) | 938b0e1 | signoff-10 (2.1, power goal open), signoff-c2 (C1.1) | `runs/2026-12-23-release-2-1.rst` |
+| 2.1 and C1.1 | this main line (documents and records after 938b0e1) | 938b0e1 | signoff-10 (2.1, power goal open); signoff-c2 and release-c2 (C1.1) | `runs/2026-12-23-release-2-1.rst` |
 
 2.1 and C1.1 are new layouts from all layers; no metal-only change was
 made to 2.0 or C1.0, so no ECO script or patch of theirs is kept.
