@@ -9,10 +9,10 @@ pins lie on the die edge on M4, M5 and M6, and the supply pins are M9 straps
 over the core. Inside, signals use M2 to M7, and the power grid uses M1, M7,
 M8 and M9, with M5 and M6 over the SRAMs.
 
-Every figure here comes from the layout of release 2.1, run rel21-1, which
-make built from commit 938b0e1, from the project's own checks on it (run
-"checks on rel21-1"), from the views' check on rel21-1 or from its sign-off
-run signoff-10, unless the text or a table names another run. Release 2.1
+Every figure here comes from the layout of release 2.1, run rel21-2, which
+make built from commit 7b0181c, from the project's own checks on it (run
+"checks on rel21-2"), from the views' check on rel21-2 or from its sign-off
+run signoff-11, unless the text or a table names another run. Release 2.1
 is a new layout from all layers with the pins and the outline of 2.0, but
 not its clock arrivals (see Revision 2.1).
 What the ports carry is specified in the interface document, and how the
@@ -43,22 +43,22 @@ and the chip's own revision register tells the mask sets apart.
   is in the specification, section Group aligner.
 
 The pins and the outline are those of 2.0, which are 1.1's, so the top's
-floorplan and pin map stay as they are. We compared the abstract of rel21-1
-with that of rel20-1, whose layout was rebuilt from commit af143ec to the
-release's digests, and found the two files identical: the same 1,164 pins
+floorplan and pin map stay as they are. The abstract of rel21-2, compared
+with that of rel20-1 (whose layout was rebuilt from commit af143ec to the
+release's digests), is the identical file: the same 1,164 pins
 in the same order, with the same directions, layers and rectangles, on the
 same 248.832 x 127.440 um outline. The pin sections of the two routed DEFs
 agree as well.
 
 The block is not timing-identical to 2.0. The clock trees were built anew,
-and the mean arrivals at the block's registers moved by up to 28.2 ps, as
+and the mean arrivals at the block's registers moved by up to 28.0 ps, as
 the table shows. A top timed or balanced for 2.0 must re-time with 2.1's
 views and balance to the arrivals in section Clocks. Of the hand-off views,
 the abstract and the constraints are the same files as 2.0's, so the port
 budgets are unchanged. The GDS, the netlist, the parasitics, both Liberty
 views and the Gray-bus report are new.
 
-.. list-table:: Mean clock arrival at the registers in ps, finish reports of rel20-1 and rel21-1
+.. list-table:: Mean clock arrival at the registers in ps, finish reports of rel20-1 and rel21-2
    :header-rows: 1
 
    * - clock
@@ -68,58 +68,64 @@ views and the Gray-bus report are new.
      - FF, 2.1
    * - core_clk
      - 255.8
-     - 270.5
+     - 241.6
      - 167.1
-     - 175.8
+     - 157.4
    * - rx_clk_0
      - 168.9
-     - 148.0
+     - 146.8
      - 105.6
-     - 93.9
+     - 92.6
    * - rx_clk_1
      - 165.2
-     - 145.4
+     - 166.8
      - 103.4
-     - 91.7
+     - 104.3
    * - rx_clk_2
      - 153.3
-     - 174.6
+     - 175.5
      - 94.9
-     - 112.4
+     - 112.3
    * - rx_clk_3
      - 149.2
-     - 147.3
+     - 146.5
      - 94.5
      - 92.4
    * - rx_clk_4
      - 144.7
-     - 163.8
+     - 137.8
      - 92.8
-     - 101.7
+     - 87.1
    * - rx_clk_5
      - 173.7
-     - 150.3
+     - 147.2
      - 111.4
-     - 93.5
+     - 91.7
    * - rx_clk_6
      - 165.3
-     - 137.1
+     - 137.3
      - 103.1
-     - 87.8
+     - 87.1
    * - rx_clk_7
      - 135.7
-     - 158.5
+     - 158.1
      - 85.7
-     - 102.3
+     - 101.4
    * - hclk
      - 177.5
-     - 168.8
+     - 174.4
      - 114.8
-     - 108.7
+     - 112.9
 
 No supply pin changed. VDD and VSS are the same M9 straps, and the supply
 nets of the routed DEF are identical to 2.0's, so the top's power
 connection stays as it is.
+
+2.1 was first laid out as rel21-1, from commit 938b0e1, which drew more
+power than the goal allows and was not signed off. rel21-2 keeps its
+placement and has new clock trees, and core_clk's mean arrival at SS moved
+by 28.9 ps between the two finish reports, so views taken from rel21-1 must
+be replaced by rel21-2's.
 
 Revision 2.0
 ============
@@ -287,10 +293,10 @@ Clocks
 The port budgets count from the mean arrival of each clock at the block's
 registers (see Port budgets), so the top should balance each clock to that
 mean. For example, at SS a core_clk edge reaches the block's registers on
-average 270.5 ps after it reaches the core_clk pin (checks on rel21-1). The
+average 241.6 ps after it reaches the core_clk pin (checks on rel21-2). The
 top's registers that exchange data with the block on core_clk, such as the
 ODU multiplexer's capture registers, should see the same edge about
-270.5 ps after the block's core_clk pin does, and any difference beyond the
+241.6 ps after the block's core_clk pin does, and any difference beyond the
 uncertainty in the constraints comes out of the port budget. The Liberty
 views carry the insertion delay inside their arcs, so a top timed with them
 sees it without help. The figures below are for building the top's clock trees.
@@ -300,17 +306,18 @@ the root of its bank's own tree, so the top sees only the clock pins and
 needs nothing for the gates. Every arrival below counts the gate in the
 path of the registers behind it.
 
-The clock report times the functional mode, as the hand-off views do, so we
-balance to its means. The mean is taken midway between the early and late
+The clock report times the functional mode, as the hand-off views do, so the
+top balances to its means. The mean is taken midway between the early and late
 arrival of each register, the insertion delay is the latest late arrival and
 the skew is the spread of the late arrivals, in ps from the clock pin. The
-core_clk sinks include the eight SRAM clock pins. At SS they lie inside the
+core_clk sinks include the eight SRAM clock pins. At FF they lie inside the
 flops' spread, so the flops alone set the insertion delay and the skew. At
-FF the earliest core_clk sink is lane 6's SRAM clock pin, which widens the
-skew from the flops' 25.0 ps to 25.8 ps. The latest sink is a flop at both
-corners.
+SS the latest core_clk sink is lane 3's SRAM clock pin, 2.5 ps after the
+latest flop, which raises the insertion delay to 276.4 ps and widens the
+skew from the flops' 24.3 ps to 26.7 ps. The earliest sink is a flop at
+both corners.
 
-.. list-table:: Clock report, functional mode (checks on rel21-1)
+.. list-table:: Clock report, functional mode (checks on rel21-2)
    :header-rows: 1
 
    * - clock
@@ -323,87 +330,92 @@ corners.
      - FF skew
    * - core_clk
      - 9,830 flops, 8 SRAMs
-     - 270.5
-     - 308.2
-     - 34.6
-     - 175.8
-     - 200.2
-     - 25.8
+     - 241.6
+     - 276.4
+     - 26.7
+     - 157.4
+     - 181.4
+     - 21.2
    * - rx_clk_0
      - 386
-     - 147.9
-     - 164.4
-     - 7.3
-     - 93.7
-     - 105.4
-     - 8.6
+     - 146.6
+     - 164.7
+     - 10.6
+     - 92.5
+     - 105.2
+     - 10.9
    * - rx_clk_1
      - 386
-     - 145.3
-     - 162.2
-     - 9.7
-     - 91.5
-     - 102.4
-     - 8.8
+     - 166.6
+     - 185.3
+     - 11.1
+     - 104.1
+     - 116.7
+     - 9.2
    * - rx_clk_2
      - 386
-     - 174.2
-     - 195.6
-     - 18.3
-     - 112.1
-     - 129.3
-     - 24.8
+     - 175.1
+     - 194.7
+     - 14.4
+     - 112.0
+     - 127.8
+     - 21.7
    * - rx_clk_3
      - 386
-     - 147.3
-     - 164.9
-     - 13.2
-     - 92.3
-     - 103.1
-     - 9.4
+     - 146.6
+     - 163.3
+     - 13.1
+     - 92.4
+     - 102.8
+     - 9.0
    * - rx_clk_4
      - 386
-     - 163.6
-     - 180.8
-     - 8.8
-     - 101.4
-     - 111.6
-     - 5.6
+     - 137.6
+     - 155.8
+     - 12.7
+     - 86.8
+     - 100.3
+     - 15.7
    * - rx_clk_5
      - 386
-     - 150.1
-     - 171.2
-     - 14.4
-     - 93.2
-     - 106.7
-     - 11.2
+     - 147.0
+     - 163.5
+     - 7.8
+     - 91.4
+     - 102.7
+     - 9.6
    * - rx_clk_6
      - 386
-     - 136.9
-     - 156.2
-     - 12.0
-     - 87.7
-     - 102.4
-     - 14.5
+     - 137.2
+     - 155.4
+     - 10.5
+     - 87.0
+     - 101.3
+     - 14.2
    * - rx_clk_7
      - 386
-     - 158.3
-     - 179.4
-     - 11.6
-     - 102.0
-     - 118.2
-     - 14.5
+     - 157.9
+     - 178.6
+     - 11.8
+     - 101.2
+     - 117.1
+     - 14.7
 
 Every figure is within the specification's targets, which are 320 ps of
 insertion delay and 50 ps of skew for core_clk and 350 ps and 80 ps for the
 lane clocks.
 
 The clock report splits each clock's flops into those behind a gate and the
-free ones. On core_clk the tree builder clocks the free flops later to
-balance them against the gated ones, and the two sets arrive together. Their
-late means differ by 2.6 ps at SS and 1.8 ps at FF.
+free ones. On core_clk, each of the eight taps that drive gated banks
+drives its free flops through a free bank, one buffer of their own placed at
+their middle (its instance name starts with ``clock_free_`` and the tap's
+name). The tree builder balances the free bank against the tap's gated
+banks, so the two sets arrive together. The taps of the two pass-through
+margins have no gates and drive their flops through a plain tree. The late
+means of gated and free flops differ by 4.5 ps at SS and 1.9 ps at FF. The
+specification, section Clock trees, describes how the free banks are built.
 
-.. list-table:: core_clk flops, late arrival (checks on rel21-1)
+.. list-table:: core_clk flops, late arrival (checks on rel21-2)
    :header-rows: 1
 
    * - flops
@@ -414,28 +426,30 @@ late means differ by 2.6 ps at SS and 1.8 ps at FF.
      - FF mean
    * - behind the 109 gates
      - 7,436
-     - 274.3 to 308.2
-     - 293.4
-     - 175.2 to 200.2
-     - 189.7
+     - 249.6 to 273.9
+     - 263.3
+     - 160.2 to 181.4
+     - 170.3
    * - free
      - 2,394
-     - 273.6 to 306.2
-     - 290.8
-     - 177.9 to 195.9
-     - 187.9
+     - 251.6 to 269.3
+     - 258.8
+     - 163.5 to 175.1
+     - 168.4
 
 On each rx_clk_N, 270 of the 386 flops sit behind six gates. Their late mean
-is at most 8.4 ps from that of the free flops at SS and 12.4 ps at FF (both
-on rx_clk_2), and the skew in the table above includes it.
+is at most 6.7 ps from that of the free flops at SS (on rx_clk_4) and
+10.9 ps at FF (on rx_clk_2), and the skew in the table above includes it.
 
 The clock report does not cover hclk, and scan_clk is timed only in the
 shift mode. The finish stage reports every functional clock under the
-layout constraints, without the SRAM clock pins. On rel21-1 the two reports
-agree within 0.4 ps on every mean and 0.8 ps on every latest arrival. For
-hclk the finish report is the only source.
+layout constraints, without the SRAM clock pins. On rel21-2 the two reports
+agree within 0.4 ps on every mean and within 0.9 ps on the latest flop of
+every clock. The clock report's core_clk insertion at SS is 2.6 ps above
+the finish report's latest arrival, because its latest sink is the SRAM
+clock pin named above. For hclk the finish report is the only source.
 
-.. list-table:: Finish report of rel21-1, extracted parasitics
+.. list-table:: Finish report of rel21-2, extracted parasitics
    :header-rows: 1
 
    * - clock
@@ -446,38 +460,38 @@ hclk the finish report is the only source.
      - FF latest
      - FF skew
    * - core_clk
-     - 270.5
-     - 308.2
-     - 34.6
-     - 175.8
-     - 200.3
-     - 24.9
+     - 241.6
+     - 273.8
+     - 24.2
+     - 157.4
+     - 181.4
+     - 21.2
    * - rx_clk_0 to rx_clk_7
-     - 137.1 to 174.6
-     - 156.6 to 196.4
-     - 7.3 to 18.3
-     - 87.8 to 112.4
-     - 102.8 to 129.9
-     - 5.6 to 24.9
+     - 137.3 to 175.5
+     - 155.6 to 195.6
+     - 7.8 to 14.4
+     - 87.1 to 112.3
+     - 100.9 to 128.4
+     - 8.9 to 21.7
    * - hclk
-     - 168.8
-     - 189.7
-     - 16.2
-     - 108.7
-     - 124.3
-     - 16.5
+     - 174.4
+     - 197.3
+     - 19.7
+     - 112.9
+     - 130.3
+     - 19.3
 
 In the same report the registers on port paths stand close to the mean. The
-worst of the 660 on core_clk is 2.7 ps late at SS and 3.0 ps early at FF,
+worst of the 660 on core_clk is 4.1 ps early at SS and 3.2 ps early at FF,
 against the 47.1 ps (5% of the period) that the specification allows. The
-lane clocks' port registers are within 9.8 ps of their mean at SS and
-15.0 ps at FF (both on rx_clk_2), and hclk's within 7.7 ps and 8.2 ps.
+lane clocks' port registers are within 7.5 ps of their mean at SS and
+12.9 ps at FF (both on rx_clk_2), and hclk's within 9.8 ps and 10.2 ps.
 
 scan_clk reaches every register through the ten clock muxes in the shift
 mode, with scan_en holding every gate open. Its mean arrival at the
-registers is 372.3 ps at SS and 247.8 ps at FF, and the 1,907 registers on
-the shift mode's port paths lie within 15.7 ps of that mean at SS and
-10.5 ps at FF (signoff-10). The top balances scan_clk to this mean.
+registers is 341.5 ps at SS and 227.6 ps at FF, and the 1,907 registers on
+the shift mode's port paths lie within 17.2 ps of that mean at SS and
+14.7 ps at FF (signoff-11). The top balances scan_clk to this mean.
 
 Port budgets
 ============
@@ -536,9 +550,9 @@ The budgets assume that the top's clock at the far register differs from
 the block's mean arrival by no more than the uncertainty in the table, and
 that both sides carry the same 5% on-chip variation (0.95 early, 1.05 late).
 The block was timed with every input driven by ``BUFx4_ASAP7_75t_R`` and
-every output loaded with 5 fF. Sign-off meets every budget (signoff-10),
-with a worst setup slack of +125.4 ps at SS and a worst hold slack of
-+7.1 ps at FF over all paths and both modes.
+every output loaded with 5 fF. Sign-off meets every budget (signoff-11),
+with a worst setup slack of +96.9 ps at SS and a worst hold slack of
++4.4 ps at FF over all paths and both modes.
 
 core_rst_n, rx_rst_n_N and, in the functional mode, scan_in are taken as
 asynchronous inputs. Each is bounded to 700 ps from the pin to its
@@ -636,11 +650,10 @@ The drop figure assumes that every M9 strap is fed, so the top must join all
 45 straps. The block's share of the chip's drop budget is 3% of 0.63 V,
 18.9 mV on each of VDD and VSS, counted from these pins. The drop in the
 top's own grid up to the pins comes out of the chip's remaining budget. The
-static drop of rel21-1 is 1.28% on VDD (8.99 mV) and 0.89% on VSS
-(6.24 mV) at the typical corner's 0.7 V, with the block drawing 29.53 mW in
-the bench workload (signoff-10). The drop is within the block's goal of
-1.5%, but the power is above its goal of 29.4 mW, and that goal is the one
-check signoff-10 failed (see What was run).
+static drop of rel21-2 is 0.95% on VDD (6.67 mV) and 0.98% on VSS
+(6.86 mV) at the typical corner's 0.7 V, with the block drawing 29.05 mW in
+the bench workload (signoff-11). Both are within the block's goals of 1.5%
+and 29.4 mW.
 
 Routing over the block
 ======================
@@ -828,9 +841,9 @@ on each: a missing abstract, an abstract with a line it cannot read, an
 abstract with haddr[0] moved, and an SS view with the rising setup of
 pt_in[7] 10 ps late.
 
-On rel21-1's views the largest difference was 1.4 ps at SS and 0.9 ps at
-FF, both in the hold of a pass-through input (pt_in[69] and pt_in[90], the
-views' check on rel21-1).
+On rel21-2's views the largest difference was 1.6 ps at SS and 1.0 ps at
+FF, both in the hold of a pass-through input (pt_in[17] and pt_in[78], the
+views' check on rel21-2).
 
 Estimates
 =========
@@ -857,38 +870,42 @@ What was run
 
    * - run
      - what it gives here
-   * - rel21-1 (the layout of release 2.1, which make built from commit
-       938b0e1 at eight layout threads; SHA-256 of the finish DEF
-       5a60bf14..., of the GDS with its dates zeroed b906875f..., of the
-       netlist 55cd61d9..., in full in ``flow/products/hilo_fhm.digests``)
+   * - rel21-2 (the layout of release 2.1, which ``make THREADS=7 finish``
+       built from commit 7b0181c, side by side with C's layout, the layout
+       stages running at their pinned eight threads; SHA-256 of the finish
+       DEF c52149b9..., of the GDS with its dates zeroed a6295d89..., of the
+       netlist e034a35d..., in full in ``flow/products/hilo_fhm.digests``)
      - the pins, the layout, the finish report's clock arrivals and
        port-register offsets
-   * - checks on rel21-1 (``make checks THREADS=2`` in the same build)
+   * - checks on rel21-2 (the own checks that ``make signoff`` runs once
+       sign-off has ended, here at seven threads, in the same checkout)
      - the clock report above, and the Gray-bus report, whose worst pointer
-       path is 231.3 ps at SS and 108.6 ps at FF with a spread of at most
-       64.4 ps and 29.8 ps (all on lane 2), against limits of 700 ps and
-       100 ps. The SLVT share (2.67%, 1,606 of 60,232 cells), the hold-cell
-       count (2,392, limit 3,600), scan shift through all 32 chains and the
+       path is 233.1 ps at SS and 109.7 ps at FF with a spread of at most
+       67.3 ps and 31.2 ps (all on lane 2), against limits of 700 ps and
+       100 ps. The SLVT share (2.38%, 1,425 of 59,825 cells), the hold-cell
+       count (2,399, limit 3,600), scan shift through all 32 chains and the
        reset check passed as well.
-   * - signoff-10 (``make signoff THREADS=7 SIGNOFF_JOBS=7
-       SIGNOFF_FLAGS=--record`` in the same build)
+   * - signoff-11 (``make signoff THREADS=7 SIGNOFF_JOBS=7
+       SIGNOFF_FLAGS=--record`` in the same checkout, side by side with C's
+       signoff-c3)
      - the slack over all paths, scan_clk's arrival in the shift mode, the
-       static IR drop and the block's power. Its verdict is SIGNOFF FAIL,
-       with 27 checks passed and the goals check failed on "power_mw: 29.53
-       (at most 29.4)". The other eight goals, among them setup slack and IR
-       drop, passed.
-   * - the views' check on rel21-1 (``make handoff THREADS=2`` in the same
-       build)
+       static IR drop and the block's power. Its verdict is SIGNOFF PASS
+       with 28 checks passed, among them every goal.
+   * - the views' check on rel21-2 (``make handoff THREADS=2`` in the same
+       checkout)
      - the largest difference between the timing models and the block
+   * - rel21-1 (2.1's first layout, which make built from commit 938b0e1,
+       not signed off)
+     - the core_clk mean arrival in its finish report that rel21-2's is
+       compared with
    * - rel20-1 (2.0's layout, rebuilt from commit af143ec to the release's
        digests) and its views (``make handoff THREADS=2``)
      - the mean clock arrivals of 2.0 in its finish report, and the
-       abstract that rel21-1's was compared with
+       abstract that rel21-2's was compared with
 
 No top level exists yet, so nothing here has been timed flat with the
 chip, nor has the merged GDS with the SRAM layouts been checked. The SRAM
 has not been timed at SS or FF. The own checks' damaged-input cases
-(``make check-cases``) all failed as they must on rel21-1's build, and the
-proof of the elastic buffer (``make formal``) passed. No release run of
-sign-off was made for 2.1, which cannot pass the release bars while its
-power goal is open.
+(``make check-cases``) all failed as they must in the same checkout, on
+rel21-2's build and views, and the proof of the elastic buffer (``make
+formal``) passed there.

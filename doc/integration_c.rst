@@ -14,9 +14,9 @@ integration, hold everything that is the same for both products, such as
 the resets, the port budgets and the spare cells, and this page gives what
 differs.
 
-Every figure here comes from C1.1's layout, run relc11-1, which make built
-from commit 938b0e1, from the own checks on it (run "checks on relc11-1"),
-from the views' check on relc11-1 or from its sign-off run signoff-c2,
+Every figure here comes from C1.1's layout, run relc11-2, which make built
+from commit 7b0181c, from the own checks on it (run "checks on relc11-2"),
+from the views' check on relc11-2 or from its sign-off run signoff-c3,
 unless the text names another run.
 
 Revision C1.1
@@ -31,21 +31,21 @@ word after it, or else the group realigns (REALIGN). What each change means
 for the top is in Hilo-FHM integration, section Revision 2.1.
 
 The pins and the outline are those of C1.0, so the top's floorplan and pin
-map stay as they are. We compared the abstract of relc11-1 with that of
-relc-1, whose layout was rebuilt from commit af143ec to C1.0's digests, and
-found the two files identical: the same 1,164 pins in the same order, with
+map stay as they are. The abstract of relc11-2, compared with that of
+relc-1 (whose layout was rebuilt from commit af143ec to C1.0's digests), is
+the identical file: the same 1,164 pins in the same order, with
 the same directions, layers and rectangles, on the same 225.072 x
 112.320 um outline. The pin sections of the two routed DEFs agree as well.
 No supply pin changed, and the supply nets of the routed DEF are identical
 to C1.0's.
 
 The clock trees were built anew, and the mean arrivals at the registers
-moved by up to 38.8 ps, as the table shows, so a top timed or balanced for
+moved by up to 28.0 ps, as the table shows, so a top timed or balanced for
 C1.0 must re-time with C1.1's views. Of those views, the abstract and the
 constraints are the same files as C1.0's. The GDS, the netlist, the
 parasitics, both Liberty views and the Gray-bus report are new.
 
-.. list-table:: Mean clock arrival at the registers in ps, finish reports of relc-1 and relc11-1
+.. list-table:: Mean clock arrival at the registers in ps, finish reports of relc-1 and relc11-2
    :header-rows: 1
 
    * - clock
@@ -55,54 +55,62 @@ parasitics, both Liberty views and the Gray-bus report are new.
      - FF, C1.1
    * - core_clk
      - 252.4
-     - 254.9
+     - 235.5
      - 163.8
-     - 166.3
+     - 154.2
    * - rx_clk_0
      - 151.0
-     - 169.4
+     - 161.5
      - 95.9
-     - 105.7
+     - 101.6
    * - rx_clk_1
      - 144.9
-     - 183.7
+     - 143.3
      - 91.6
-     - 115.7
+     - 90.7
    * - rx_clk_2
      - 142.4
-     - 164.6
+     - 149.6
      - 90.1
-     - 104.7
+     - 98.6
    * - rx_clk_3
      - 143.0
-     - 148.5
+     - 147.9
      - 92.0
-     - 93.5
+     - 93.6
    * - rx_clk_4
      - 166.4
-     - 152.6
+     - 150.1
      - 104.1
-     - 96.9
+     - 95.1
    * - rx_clk_5
      - 151.8
-     - 181.7
+     - 179.8
      - 95.9
-     - 114.8
+     - 113.7
    * - rx_clk_6
      - 146.6
-     - 145.3
+     - 145.9
      - 92.7
-     - 91.2
+     - 92.2
    * - rx_clk_7
      - 146.1
-     - 151.1
+     - 159.0
      - 92.1
-     - 95.4
+     - 99.4
    * - hclk
      - 186.2
-     - 189.7
+     - 185.4
      - 119.6
-     - 122.8
+     - 119.9
+
+C1.1 was first signed off on relc11-1, a layout from commit 938b0e1
+(signoff-c2, and release-c2 under the release bars). relc11-2 replaces it.
+It keeps relc11-1's placement and has new clock trees, in which each
+core_clk tap with gates drives its free flops through a free bank of their
+own (see Hilo-FHM integration, section Clocks). Between the finish reports
+of relc11-1 and relc11-2 the mean arrivals moved by up to 40.4 ps (rx_clk_1
+at SS), so a top that took relc11-1's views must re-time with relc11-2's.
 
 Outline
 =======
@@ -216,17 +224,18 @@ Clocks
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the top should balance each clock to C's means, which differ
-from 2.1's. At SS a core_clk edge reaches C's registers on average 254.8 ps
-after the core_clk pin, and at FF 166.1 ps (270.5 ps and 175.8 ps in 2.1,
-checks on rel21-1). A top balanced for 2.1 must therefore re-time with C's
+from 2.1's. At SS a core_clk edge reaches C's registers on average 235.4 ps
+after the core_clk pin, and at FF 153.9 ps (241.6 ps and 157.4 ps in 2.1,
+checks on rel21-2). A top balanced for 2.1 must therefore re-time with C's
 views. The means, insertion delays and skews below come from the clock
 report in the functional mode, as for 2.1. The mean is taken midway
 between each register's early and late arrival, the insertion delay is the
 latest late arrival and the skew the spread of the late arrivals, in ps
 from the clock pin. core_clk's sinks include the eight SRAM clock pins, and
-at FF the earliest of them, lane 6's, is also the earliest core_clk sink.
+at both corners the earliest of them, lane 2's, is also the earliest
+core_clk sink.
 
-.. list-table:: Clock report, functional mode (checks on relc11-1)
+.. list-table:: Clock report, functional mode (checks on relc11-2)
    :header-rows: 1
 
    * - clock
@@ -239,87 +248,87 @@ at FF the earliest of them, lane 6's, is also the earliest core_clk sink.
      - FF skew
    * - core_clk
      - 9830 flops, 8 SRAMs
-     - 254.8
-     - 293.5
-     - 35.1
-     - 166.1
-     - 197.9
-     - 34.0
+     - 235.4
+     - 270.7
+     - 29.2
+     - 153.9
+     - 184.7
+     - 32.7
    * - rx_clk_0
      - 386 flops
-     - 169.0
-     - 185.7
-     - 9.4
-     - 105.4
-     - 117.5
-     - 9.0
+     - 161.3
+     - 178.7
+     - 10.0
+     - 101.3
+     - 113.3
+     - 9.3
    * - rx_clk_1
      - 386 flops
-     - 183.6
-     - 202.4
-     - 12.1
-     - 115.5
-     - 127.3
-     - 8.5
+     - 143.3
+     - 159.2
+     - 11.3
+     - 90.5
+     - 100.5
+     - 7.8
    * - rx_clk_2
      - 386 flops
-     - 164.5
-     - 185.5
-     - 16.0
-     - 104.5
-     - 122.5
-     - 21.6
+     - 149.4
+     - 176.0
+     - 33.4
+     - 98.3
+     - 121.0
+     - 38.8
    * - rx_clk_3
      - 386 flops
-     - 148.4
-     - 163.6
-     - 6.0
-     - 93.2
-     - 103.7
-     - 9.5
+     - 147.8
+     - 163.4
+     - 10.5
+     - 93.3
+     - 104.0
+     - 10.4
    * - rx_clk_4
      - 386 flops
-     - 152.7
-     - 169.9
-     - 13.4
-     - 96.8
-     - 108.7
-     - 12.5
+     - 150.0
+     - 169.5
+     - 14.1
+     - 94.9
+     - 108.6
+     - 12.7
    * - rx_clk_5
      - 386 flops
-     - 181.5
-     - 201.9
-     - 13.5
-     - 114.6
-     - 127.6
-     - 10.1
+     - 179.4
+     - 197.6
+     - 9.3
+     - 113.4
+     - 126.7
+     - 11.3
    * - rx_clk_6
      - 386 flops
-     - 145.5
-     - 161.2
-     - 10.6
-     - 91.3
-     - 101.4
-     - 6.9
+     - 145.8
+     - 162.1
+     - 7.2
+     - 92.0
+     - 102.3
+     - 6.2
    * - rx_clk_7
      - 386 flops
-     - 151.1
-     - 171.6
-     - 15.7
-     - 95.2
-     - 111.2
-     - 19.8
+     - 158.9
+     - 177.7
+     - 10.3
+     - 99.1
+     - 110.5
+     - 7.9
 
 Every figure is within the targets of 320 ps and 50 ps for core_clk and
 350 ps and 80 ps for the lane clocks. The own clock report judges core_clk
 and the lane clocks, and hclk is reported by the finish stage and the
-sign-off command's clock check, which passed every item in signoff-c2. In
-the finish report of relc11-1, hclk reaches its registers on average
-189.7 ps after its pin at SS and 122.8 ps at FF, with a latest arrival of
-213.4 ps and 142.2 ps. In shift, scan_clk reaches every domain through its
-clock mux, as in 2.1. Its mean arrival at the registers is 340.6 ps at SS
-and 225.5 ps at FF, and the 1,904 registers on the shift mode's port paths
-lie within 23.8 ps of that mean at SS and 18.5 ps at FF (signoff-c2).
+sign-off command's clock check, which passed every item in signoff-c3. In
+the finish report of relc11-2, hclk reaches its registers on average
+185.4 ps after its pin at SS and 119.9 ps at FF, with a latest arrival of
+206.9 ps and 137.5 ps. In shift, scan_clk reaches every domain through its
+clock mux, as in 2.1. Its mean arrival at the registers is 321.0 ps at SS
+and 213.5 ps at FF, and the 1,904 registers on the shift mode's port paths
+lie within 15.4 ps of that mean at SS and 11.0 ps at FF (signoff-c3).
 
 Power
 =====
@@ -353,8 +362,8 @@ more at row ends, and 1.6 um M8 straps alternating every 2.7 um. The drop
 figure assumes that every M9 strap is fed, so the top must join all 41. The
 block's share of the chip's drop budget is 2.1's, 3% of 0.63 V or 18.9 mV
 on each of VDD and VSS, counted from these pins. C1.1's static drop is
-1.01% on VDD (7.07 mV) and 0.94% on VSS (6.61 mV) at the typical corner's
-0.7 V, with the block drawing 29.31 mW in the bench workload (signoff-c2).
+0.88% on VDD (6.13 mV) and 0.83% on VSS (5.79 mV) at the typical corner's
+0.7 V, with the block drawing 29.01 mW in the bench workload (signoff-c3).
 Both are within C's goals of 1.5% and 29.4 mW.
 
 Routing over the block
@@ -378,9 +387,9 @@ the netlist and parasitics, the mode constraints and the Gray-bus report.
 The constraints are 2.1's files, since the port budgets are the same. The
 views' check then holds the abstract to C's routed DEF and compares every
 interface arc of each Liberty view with the block's own extracted timing
-within 3 ps. On relc11-1's views the largest difference was 1.8 ps at SS
-and 1.0 ps at FF, both in the hold of a lane 6 data input (rx_data_6[3] and
-rx_data_6[30], the views' check on relc11-1).
+within 3 ps. On relc11-2's views the largest difference was 1.5 ps at SS
+and 0.9 ps at FF, both in the late clock-to-output of an AHB read-data
+output (hrdata[7] and hrdata[20], the views' check on relc11-2).
 
 What was run
 ============
@@ -390,38 +399,44 @@ What was run
 
    * - run
      - what it gives here
-   * - relc11-1 (C's layout of C1.1, which make built from commit 938b0e1
-       at eight layout threads; SHA-256 of the finish DEF 76bdbdfb..., of
-       the GDS with its dates zeroed b0bf8163..., of the netlist
-       9f9bcd7d..., in full in ``flow/products/hilo_fhm_c.digests``)
+   * - relc11-2 (C's layout of C1.1, which ``make THREADS=7 finish-c``
+       built from commit 7b0181c, side by side with 2.1's layout, the
+       layout stages running at their pinned eight threads; SHA-256 of the
+       finish DEF d2076328..., of the GDS with its dates zeroed
+       ff996b9c..., of the netlist b47d7139..., in full in
+       ``flow/products/hilo_fhm_c.digests``)
      - the pins, the supply straps, the layout and the finish report's
        clock arrivals
-   * - checks on relc11-1 (``make checks-c THREADS=2`` in the same build)
+   * - checks on relc11-2 (the own checks that ``make signoff-c`` runs once
+       sign-off has ended, here at seven threads, in the same checkout)
      - the clock report, and the Gray-bus report, whose worst pointer path
-       is 226.1 ps at SS and 103.1 ps at FF with a spread of at most 89.9 ps
-       and 38.4 ps (all on lane 2), against limits of 700 ps and 100 ps. The
-       SLVT share (2.61%, 1,589 of 60,790 cells), the hold-cell count
-       (3,016, limit 3,600), scan shift through all 32 chains and the reset
+       is 222.3 ps at SS and 102.2 ps at FF with a spread of at most 77.0 ps
+       and 32.0 ps (all on lane 2), against limits of 700 ps and 100 ps. The
+       SLVT share (2.42%, 1,460 of 60,243 cells), the hold-cell count
+       (2,590, limit 3,600), scan shift through all 32 chains and the reset
        check passed as well.
-   * - signoff-c2 (``make signoff-c THREADS=7 SIGNOFF_JOBS=7
-       SIGNOFF_FLAGS=--record`` in the same build)
+   * - signoff-c3 (``make signoff-c THREADS=7 SIGNOFF_JOBS=7
+       SIGNOFF_FLAGS=--record`` in the same checkout, side by side with
+       2.1's signoff-11)
      - the slack, scan_clk's arrival in the shift mode, the static IR drop
        and the block's power. Its verdict is SIGNOFF PASS with 28 checks
-       passed, among them every goal, with a worst setup slack of +133.1 ps
-       at SS and a worst hold slack of +3.5 ps at FF over all paths and
+       passed, among them every goal, with a worst setup slack of +104.7 ps
+       at SS and a worst hold slack of +3.7 ps at FF over all paths and
        both modes.
-   * - the views' check on relc11-1 (``make handoff-c THREADS=2`` in the
-       same build)
+   * - the views' check on relc11-2 (``make handoff-c THREADS=2`` in the
+       same checkout)
      - the largest difference between C's timing models and the block
+   * - relc11-1 (C1.1's first layout, which make built from commit
+       938b0e1)
+     - the mean clock arrivals in its finish report that relc11-2's are
+       compared with
    * - relc-1 (C1.0's layout, rebuilt from commit af143ec to its digests)
        and its views (``make handoff-c THREADS=2``)
      - the mean clock arrivals of C1.0 in its finish report, and the
-       abstract that relc11-1's was compared with
+       abstract that relc11-2's was compared with
 
 No top level exists yet, so nothing here has been timed flat with the chip,
 nor has the merged GDS with the SRAM layouts been checked. The own checks'
-damaged-input cases (``make check-cases``) all failed as they must on
-relc11-1's build. The release run of sign-off on relc11-1 (release-c2,
-``signoff run signoff/hilo_fhm_c.toml --release -j 8``, alone on the
-machine) gave SIGNOFF PASS with 29 checks passed and all 19 recorded
-figures held.
+damaged-input cases (``make check-cases``) all failed as they must in the
+same checkout, with relc11-2's placement and sign-off layout among their
+inputs.

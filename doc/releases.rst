@@ -24,7 +24,7 @@ Pictures of releases 2.1 and C1.1
    :alt: Routed layout with the M7 and M9 supply straps
 
 
-Release 2.1 (rel21-1): the left picture colours each cell by its unit: lane receivers and elastic
+Release 2.1 (rel21-2): the left picture colours each cell by its unit: lane receivers and elastic
 buffers (blue, south edge), transcoders and gearboxes (green, in the SRAM
 channels), lane stores (teal), mappers and scheduler (orange), delay
 monitors (yellow), registers (red), pass-through stages (brown, at both
@@ -32,20 +32,16 @@ ends of the SRAM row), clock gates and buffers (black) and spare cells
 (magenta), with the SRAMs in pale blue. The right one shows the supply
 straps over the cells.
 
-**Status: two products signed off.** Release 2.0 (``hilo_fhm``) keeps the
-outline frozen with the RTL, 248.832 x 127.440 um, and is rebuilt byte for
-byte by the shared flow: from a clean checkout of commit 314332c its
-finish DEF, GDS and netlist equal the digests of 2.0's release record and
-``make signoff`` gives SIGNOFF PASS (signoff-9). Derivative C (``hilo_fhm_c``)
-is the same netlist in a die a fifth smaller, 225.072 x 112.320 um, for a
-chip floorplan that gives the mapper less area; release C1.0 gives SIGNOFF
-PASS from the same checkout (signoff-c1, 27 passed) and under the release
-bars (release-c1: SIGNOFF PASS, 29 passed, all 19 recorded figures held).
-Every own check passes on both layouts.
+**Status: two products signed off.** Release 2.1 (``hilo_fhm``) keeps the
+outline frozen with the RTL, 248.832 x 127.440 um, and derivative C1.1
+(``hilo_fhm_c``) is the same netlist in a die a fifth smaller, 225.072 x
+112.320 um. Both were laid out from commit 7b0181c and give SIGNOFF PASS
+(signoff-11 and signoff-c3, 28 passed each) and under the release bars
+(release-5: SIGNOFF PASS, 29 passed, record 18 of 18; release-c3: SIGNOFF PASS, 29 passed, record 19 of 19). Every own check passes on both layouts.
 
 .. image:: core_clk_tree.png
    :width: 49%
-   :alt: core_clk nets of release 2.0 over the SRAM row
+   :alt: core_clk nets of release 2.1 over the SRAM row
 
 .. image:: c_core_clk_tree.png
    :width: 44%
@@ -65,13 +61,12 @@ taps to the registers, with the SRAMs in pale blue.
    :alt: Derivative C routed, with the M7 and M9 supply straps
 
 
-Derivative C1.1 (relc11-1) by unit (left, colours as above) and routed (right).
+Derivative C1.1 (relc11-2) by unit (left, colours as above) and routed (right).
 
 Releases 2.1 and C1.1
 =====================
 
-Both products were laid out again from all layers from commit 938b0e1,
-after three faults seen at the ports were mended in the RTL (8df500d): the
+Both products were laid out again from all layers, after three faults seen at the ports were mended in the RTL (8df500d): the
 66-bit blocks now carry the sync headers of IEEE 802.3 clause 49, a clear
 of a lane's store that meets its mapper's take no longer raises
 STORE_OVERFLOW, and a rejoining lane is released at its group's start only
@@ -83,71 +78,82 @@ those paths 3 to 9 ps worse than the layout's own extraction. The outlines,
 pins and abstracts are those of 2.0 and C1.0. The record is
 ``runs/2026-12-23-release-2-1.rst``.
 
+The first layouts of the mended RTL, from 938b0e1 (rel21-1 and relc11-1),
+left 2.1 at 29.53 mW against the project's power goal of 29.4 mW
+(signoff-10). The tree builder had balanced each tap's free registers
+against its gated banks cluster by cluster, in strings of buffers that each
+drove one buffer. From 7b0181c each tap with gates drives its free
+registers through a free bank of their own (specification, section Clock
+trees), and both products were laid out again from that commit as rel21-2
+and relc11-2. relc11-1, first signed off as C1.1 (signoff-c2, release-c2),
+is replaced by relc11-2. The record is
+``runs/2026-12-23-clock-tree-power.rst``.
+
 .. list-table:: Main figures against the previous releases
    :header-rows: 1
 
    * - figure
      - 2.0 (signoff-8, checks on rel20-1)
-     - 2.1 (signoff-10, checks on rel21-1)
+     - 2.1 (signoff-11, checks on rel21-2)
      - C1.0 (signoff-c1, checks on relc-1)
-     - C1.1 (signoff-c2, checks on relc11-1)
+     - C1.1 (signoff-c3, checks on relc11-2)
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL on the power goal alone (listed in ``signoff/pending``)
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup at SS, func / shift
      - +131.7 / +307.4 ps
-     - +125.4 / +199.9 ps
+     - +96.9 / +244.3 ps
      - +97.1 / +363.2 ps
-     - +133.1 / +217.5 ps
+     - +104.7 / +315.5 ps
    * - hold at FF, func / shift
      - +8.7 / +5.1 ps
-     - +7.7 / +7.1 ps
+     - +6.4 / +4.4 ps
      - +4.5 / +4.5 ps
-     - +3.5 / +3.5 ps
+     - +3.7 / +3.7 ps
    * - core_clk insertion, skew at SS
      - 292.3, 31.0 ps
-     - 308.2, 34.6 ps
+     - 276.4, 26.7 ps
      - 288.4, 34.3 ps
-     - 293.5, 35.1 ps
+     - 270.7, 29.2 ps
    * - Gray bit path, spread at SS
      - 223.2, 61.2 ps
-     - 231.3, 64.4 ps
+     - 233.1, 67.3 ps
      - 209.5, 73.8 ps
-     - 226.1, 89.9 ps
+     - 222.3, 77.0 ps
    * - hold cells
      - 2,389
-     - 2,392
+     - 2,399
      - 2,795
-     - 3,016
-   * - workload power
+     - 2,590
+   * - workload power (goal 29.4 mW)
      - 29.20 mW
-     - 29.53 mW (goal 29.4 mW)
+     - 29.05 mW
      - 28.86 mW
-     - 29.32 mW
+     - 29.01 mW
    * - static drop, VDD / VSS
      - 0.81% / 0.80%
-     - 1.28% / 0.89%
+     - 0.95% / 0.98%
      - 0.81% / 0.94%
-     - 1.01% / 0.94%
+     - 0.88% / 0.83%
    * - cells, synthesized / placed
      - 51,723 / 60,082
-     - 51,836 / 60,232
+     - 51,836 / 59,825
      - 51,723 / 60,307
-     - 51,836 / 60,790
+     - 51,836 / 60,243
    * - views against the block, SS / FF
      - 1.5 / 0.8 ps
-     - 1.4 / 0.9 ps
+     - 1.6 / 1.0 ps
      - 1.7 / 0.9 ps
-     - 1.8 / 1.0 ps
+     - 1.5 / 0.9 ps
 
-2.1's workload power rose 0.33 mW over 2.0's. Both layouts were compared
-by instance on the same workload, 2.0's rebuilt from af143ec to its
-release digests (rbm-3, power 29.20 mW in the run p20): 0.20 mW lies in the
-intermediate buffers of the clock trees, most under the four south taps
-(82 buffers against 48), 0.05 mW in the leaf buffers and the rest in small
-changes. The tree builder placed those levels anew for 2.1's netlist.
+2.1 draws 0.15 mW less than 2.0 and 0.48 mW less than its first layout.
+By kind of cell against rel21-1 (signoff-10), the builder's intermediate
+buffers draw 0.80 mW less and its root buffers 0.21 mW less, while the
+leaves draw 0.31 mW more, the eight free-bank buffers 0.24 mW and the taps,
+which now drive their trees, 0.08 mW more. The table is in
+``runs/2026-12-23-clock-tree-power.rst``.
 
 Products
 ========
@@ -177,8 +183,8 @@ Products
      - ``build/hilo_fhm/``
      - ``build/hilo_fhm_c/``
    * - release
-     - 2.1 (938b0e1)
-     - C1.1 (938b0e1)
+     - 2.1 (7b0181c)
+     - C1.1 (7b0181c)
 
 
 Both configurations include the block's locked limits
@@ -669,7 +675,9 @@ by kind of cell are in the causes record and in
 ``runs/2026-12-21-release-2-0.rst``, written by ``scripts/power_table.py``. Derivative C draws 28.86 mW in the same workload (signoff-c1, goal
 29.4 mW): 0.16 mW less in clock buffers and 0.12 mW less in logic than 2.0,
 with the table by kind of cell and by unit in
-``runs/2026-12-22-release-c1-0.rst``.
+``runs/2026-12-22-release-c1-0.rst``. Release 2.1 draws 29.05 mW (signoff-11) and C1.1 29.01 mW
+(signoff-c3), with their table by kind of cell against the first layouts of
+2.1 and C1.1 in ``runs/2026-12-23-clock-tree-power.rst``.
 
 Releases
 ========
@@ -709,22 +717,24 @@ Releases
      - ``runs/2026-12-22-release-c1-0.rst``
    * - 2.1 and C1.1
      - this main line
-     - 938b0e1
-     - signoff-10; signoff-c2, release-c2
-     - ``runs/2026-12-23-release-2-1.rst``
+     - 7b0181c
+     - signoff-11, release-5; signoff-c3, release-c3
+     - ``runs/2026-12-23-release-2-1.rst``, ``runs/2026-12-23-clock-tree-power.rst``
 
-Releases 2.1 and C1.1 were built in one checkout of the main line: ``make
-THREADS=8 synth``, then ``make THREADS=7 finish`` and ``make THREADS=7
-finish-c`` side by side, the digests written into
-``flow/products/PRODUCT.digests``, then side by side ``make signoff
-THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` and the same for ``-c``
-(signoff-10, signoff-c2 and the own checks), with ``make handoff``, ``make
-handoff-c``, ``make check-cases`` and ``make formal`` beside them, and last,
-alone on the machine, ``signoff run signoff/hilo_fhm_c.toml --release -j 8``
-with its own ``--out`` (release-c2: SIGNOFF PASS, 29 passed, record 19 of
-19). 2.1 had no release run, since its power goal is open. The commits
-after 938b0e1 change documents, records, digests and one own test case
-only.
+Releases 2.1 and C1.1 were built in one checkout of the main line at
+7b0181c, with the netlist of the earlier build (synthesis is unchanged
+since 938b0e1): ``make THREADS=7 finish`` and ``make THREADS=7 finish-c``
+side by side (layout runs at eight threads whatever ``THREADS`` says), the
+digests written into ``flow/products/PRODUCT.digests``, then side by side
+``make signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` and the
+same for ``-c`` (signoff-11, signoff-c3 and the own checks), then side by
+side ``signoff run signoff/hilo_fhm.toml --release -j 7`` and the same for
+``hilo_fhm_c.toml``, each with its own ``--out`` (release-5: SIGNOFF PASS, 29 passed, record 18 of 18; release-c3: SIGNOFF PASS, 29 passed, record 19 of 19; 35 minutes each), with
+``make handoff``, ``make handoff-c``, ``make check-cases`` and ``make
+formal`` beside them at two threads. The commits after 7b0181c change
+documents, records and digests only. On the machine that replaced the
+one of these runs, rbm-5 rebuilt both layouts by make from a clean clone
+of 58c063a to every finish and placed digest.
 
 Release 2.0 was built from a clone of this repository at b5931e3 with an
 empty build folder: ``make signoff THREADS=8 SIGNOFF_JOBS=7

@@ -729,20 +729,31 @@ makes the leaf trees below the taps and the trees of the other clocks.
 
 The builder hangs a gate on its leaf net like a register and makes no tree
 behind a gate whose net it is not given. The flow therefore gives it every
-gated net first, so each bank gets its own tree behind its gate, and then
-the taps and the other clocks' roots. The builder puts a root buffer behind
-every gate, and most gates drive only that buffer. Once the gated trees are
-built, the flow removes each such lone root buffer and lets the gate drive
-the buffer's net itself (148 of the 161 bank gates on rel20-1). Every
-gated bank loses a buffer level that way, and the free registers beside it
-can be clocked earlier.
+gated net first, so each bank gets its own tree behind its gate.
 
-When it builds a tap's tree the builder knows the delay behind each gate,
-and it balances the gated registers against the free ones by clocking the
-free ones later. Taps with many gated banks still end up later than taps
-with few (the pass-through margins most of all), so each early tap gets
-small buffers in front of it until its registers' mean arrival meets the
-latest tap's.
+When it builds a tap's tree the builder knows the delay behind each of the
+tap's sinks and balances them. Free registers hung on a tap one by one beside
+its gates would each be delayed to the depth of a gate and its bank's tree,
+cluster by cluster, by strings of buffers that drive one buffer each. Each
+tap that has gates therefore drives its free registers through one buffer
+of their own at their middle, a free bank (eight of the ten taps; the two
+pass-through margins have no gates), and the builder balances that one tree
+against the gated banks, so the delay is paid once per tap. The free banks
+are built next, in a run of the builder of their own, since the builder
+evens out the leaves' loads over all trees of one run and the gated banks'
+small clusters would split the free banks into more leaves than they need.
+Then come the taps and the other clocks' roots.
+
+The builder puts a root buffer behind every net it is given. Where a gate,
+a free-bank buffer or a tap drives only that buffer, the flow removes it and
+lets the driver take the buffer's net itself (154 of the 161 bank gates and
+all ten taps on rel21-2 and on relc11-2). Each gated bank and each tap loses
+a buffer level that way, and the tap is the designed root of its part of
+the tree.
+
+Taps with many gated banks still end up later than taps with few (the
+pass-through margins most of all), so each early tap gets small buffers in
+front of it until its registers' mean arrival meets the latest tap's.
 
 The SRAMs are off the tree while it is built. Once the taps are padded,
 each SRAM gate takes its clock from the net up its branch at which the SRAM
@@ -1232,8 +1243,8 @@ releases are listed here.
      - 2.0's netlist in a die of 225.072 x 112.320 um (derivative C's own outline), its own floorplan and pins; 2.0 rebuilt at the same commit to its digests
      - 314332c
    * - 2.1 and C1.1
-     - sync headers of IEEE 802.3 clause 49 (earlier releases send them reversed), no store overflow when a clear meets a payload word's take, a rejoining lane released only with its second word stored; ID 0x4846_4D03; both products laid out again from all layers with the outlines and pins of 2.0 and C1.0
-     - 938b0e1
+     - sync headers of IEEE 802.3 clause 49 (earlier releases send them reversed), no store overflow when a clear meets a payload word's take, a rejoining lane released only with its second word stored; ID 0x4846_4D03; both products laid out again from all layers with the outlines and pins of 2.0 and C1.0, each core_clk tap with gates driving its free registers through a free bank
+     - 7b0181c
 
 Release 1.2 is a metal-only revision. The RTL, the scripts and the layout of
 1.1 stay as they are, and the change is a patch to a copy of the RTL with a

@@ -650,3 +650,83 @@ without the SRAMs (5,617.9 um2 for the eight).
      - 0 judged in the default draw
      - 60,790
      - 9,815
+   * - t1-tree
+     - 2026-12-23-clock-tree-power
+     - clock-tree stage on rel21-1's placement: taps built with gates as plain sinks, each gate lifted up its branch; stopped (core_clk skew 139.7 ps, latest 374.9 ps on placement parasitics)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - t2-tree
+     - 2026-12-23-clock-tree-power
+     - GDS of both products from rel21-1's and relc11-1's placements, free banks built with the gated banks; power 29.438 mW (2.1) and 29.801 mW (C)
+     - +74.0 (extracted); +84.2 (sign-off)
+     - 0
+     - +6.8 (FF); +5.3 (FF, sign-off)
+     - 0
+     - router 0
+     - 60,101
+     - 9,757
+   * - t3-tree
+     - 2026-12-23-clock-tree-power
+     - the same with the free banks built in a run of their own (7b0181c); power 29.051 mW (2.1) and 29.015 mW (C)
+     - +86.0 (extracted); +96.9 (sign-off)
+     - 0
+     - +5.1 (FF); +4.4 (FF, sign-off)
+     - 0
+     - router 0
+     - 59,825
+     - 9,739
+   * - rel21-2 (signoff-11)
+     - 2026-12-23-clock-tree-power
+     - GDS, release 2.1 from 7b0181c; SIGNOFF PASS, 28 passed, power 29.05 mW
+     - +86.0 (extracted); +96.9 (sign-off)
+     - 0
+     - +5.1 (FF); +4.4 (FF, sign-off)
+     - 0
+     - router 0; 0 judged in the default draw (65 of 325 windows)
+     - 59,825
+     - 9,739
+   * - relc11-2 (signoff-c3)
+     - 2026-12-23-clock-tree-power
+     - GDS, release C1.1 from 7b0181c (replaces relc11-1); SIGNOFF PASS, 28 passed, power 29.01 mW
+     - +95.9 (extracted); +104.7 (sign-off)
+     - 0
+     - +5.7 (FF); +3.7 (FF, sign-off)
+     - 0
+     - router 0; 0 judged in the default draw (56 of 276 windows)
+     - 60,243
+     - 9,769
+   * - release-5, release-c3
+     - 2026-12-23-clock-tree-power
+     - sign-off of rel21-2 and relc11-2 under the release bars, side by side: SIGNOFF PASS, 29 passed each, record 18 of 18 (2.1) and 19 of 19 (C1.1)
+     - +96.9; +104.7 (sign-off)
+     - 0
+     - +4.4; +3.7 (FF, sign-off)
+     - 0
+     - 0 judged in the default draws
+     - 59,825; 60,243
+     - 9,739; 9,769
+   * - draws-34
+     - 2026-12-23-clock-tree-power
+     - DRC seed draws 4 and 5 on rel21-2 and on relc11-2, beside the default draws of signoff-11 and signoff-c3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in every draw; 138 of 325 windows judged on 2.1 (3 draws), 121 of 276 on C1.1 (3 draws)
+     - n/a
+     - n/a
+   * - rbm-5
+     - 2026-12-23-clock-tree-power
+     - rel21-2 and relc11-2 rebuilt by make in a clean clone of 58c063a on the successor machine, every finish and placed digest equal to ``flow/products/``
+     - n/a (identical to rel21-2 and relc11-2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,825; 60,243
+     - 9,739; 9,769

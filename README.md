@@ -15,10 +15,9 @@ register bank of 16 flops or more.
 Two products are released from this main line, one netlist in two layouts:
 release 2.1 (`hilo_fhm`, die 248.832 x 127.440 um, the outline frozen with
 the RTL) and derivative C1.1 (`hilo_fhm_c`, 225.072 x 112.320 um, a fifth
-less area). Both were laid out from all layers from commit 938b0e1, with
-the outlines and pins of 2.0 and C1.0. C1.1 is signed off (SIGNOFF PASS in
-signoff-c2, and under the release bars in release-c2). 2.1 is not: signoff-10 passed every check but the project's
-power goal, 29.53 mW against 29.4 mW, which stands in `signoff/pending`.
+less area). Both were laid out from all layers from commit 7b0181c, with
+the outlines and pins of 2.0 and C1.0, and both are signed off (SIGNOFF PASS
+in signoff-11 and signoff-c3, and under the release bars in release-5 and release-c3).
 
 <img src="doc/layout_units.png" width="60%" alt="Release 2.1 placed, each cell coloured by its unit: lane tiles along the south edge, the SRAM row with transcoders and gearboxes in its channels, stores, mappers, delay monitors and registers in the north band">
 
@@ -31,52 +30,52 @@ both products, are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-Release 2.1's layout rel21-1 and C1.1's layout relc11-1 were built by make
-from commit 938b0e1; the sign-off runs signoff-10 and signoff-c2, the own
+Release 2.1's layout rel21-2 and C1.1's layout relc11-2 were built by make
+from commit 7b0181c; the sign-off runs signoff-11 and signoff-c3, the own
 checks (`make checks`, `make checks-c`) and the views' checks ran on them.
 Sign-off times both modes at SS and FF with extracted parasitics and 5%
 OCV. The DRC row counts the draws of `runs/drc_draws.tsv` on these layouts.
 
-| target | limit | 2.1: rel21-1 | C1.1: relc11-1 | runs (2.1; C1.1) |
+| target | limit | 2.1: rel21-2 | C1.1: relc11-2 | runs (2.1; C1.1) |
 |---|---|---|---|---|
-| die area | 2.x: at most 31,712 um2 (frozen outline); C: at most 25,369 um2, ratio 1.9 to 2.1 | 31,711 um2 | 25,280 um2, ratio 2.004 | signoff-10; signoff-c2 |
-| core_clk setup at SS (941 ps, 30 ps uncertainty), func / shift | at least 47 ps (goal) | +125.4 ps / +199.9 ps | +133.1 ps / +217.5 ps | signoff-10; signoff-c2 |
-| hold at FF (8 ps uncertainty), func / shift | slack at least 0 | +7.7 ps / +7.1 ps | +3.5 ps / +3.5 ps | signoff-10; signoff-c2 |
-| rx_clk, hclk and scan_clk (120 ps uncertainty), setup and hold | slack at least 0 | met (48 of 48) | met (48 of 48) | signoff-10; signoff-c2 |
-| port budgets: lanes 1,630 ps, ODU 420 ps, pass-through 520 ps, AHB 1,800 ps | as written | all constrained and met (sdc 32 of 32, constrained 19 of 19) | the same | signoff-10; signoff-c2 |
-| core_clk insertion, skew (SS; FF) | at most 320 ps, 50 ps | 308.2, 34.6 ps; 200.2, 25.8 ps | 293.5, 35.1 ps; 197.9, 34.0 ps | checks; checks-c |
-| worst rx_clk insertion, skew (SS; FF) | at most 350 ps, 80 ps | 195.6, 18.3 ps; 129.3, 24.8 ps | 202.4, 16.0 ps; 127.6, 21.6 ps | checks; checks-c |
-| port registers from the mean core_clk arrival (SS; FF) | at most 47 ps | 2.7 ps; 3.0 ps | 6.7 ps; 3.8 ps | checks; checks-c |
-| Gray pointer bit path (SS; FF) | under 700 ps | 231.3 ps (lane 2); 108.6 ps | 226.1 ps (lane 2); 103.1 ps | checks; checks-c |
-| Gray pointer arrival spread (SS; FF) | at most 100 ps | 64.4 ps; 29.8 ps | 89.9 ps; 38.4 ps | checks; checks-c |
-| hold cells | at most 3,600 | 2,392 | 3,016 | checks; checks-c |
-| lane pins to first ODU bits, zero build-out | at most 56 core cycles | 46.18 | 46.18 | signoff-10; signoff-c2 (bench) |
-| delay monitor against the bench's dwell | within 1 core cycle | 0.484 | 0.484 | signoff-10; signoff-c2 (bench) |
-| ODU output fill, eight full-rate lanes | 475 to 483 per mille | 479 | 479 | signoff-10; signoff-c2 (bench) |
-| workload power | at most 29.4 mW (goal) | **29.53 mW, missed** (open, `signoff/pending`) | 29.32 mW | signoff-10; signoff-c2 |
-| static IR drop, VDD / VSS | at most 1.5% (goal; the specification's limit is 3%) | 1.28% / 0.89% | 1.01% / 0.94% | signoff-10; signoff-c2 |
-| SLVT share of cells | at most 25% | 2.67% | 2.61% | checks; checks-c |
-| DRC, kit deck | no class beyond a stock block's | 0 judged markers; 165 of 325 windows judged in 4 draws | 0 judged markers; 147 of 276 windows judged in 4 draws | signoff-10 and draws-30; signoff-c2 and draws-30 |
-| LVS | clean | pass | pass | signoff-10; signoff-c2 |
-| cells | planned 50,000, corrected to about 66,000 | 51,836 synthesized, 60,232 placed and routed | 51,836 synthesized, 60,790 (utilization 65.1%) | signoff-10; signoff-c2 |
-| spare cells | about 1% | 702 in 78 groups | 702 in 78 groups | rel21-1; relc11-1 |
+| die area | 2.x: at most 31,712 um2 (frozen outline); C: at most 25,369 um2, ratio 1.9 to 2.1 | 31,711 um2 | 25,280 um2, ratio 2.004 | signoff-11; signoff-c3 |
+| core_clk setup at SS (941 ps, 30 ps uncertainty), func / shift | at least 47 ps (goal) | +96.9 ps / +244.3 ps | +104.7 ps / +315.5 ps | signoff-11; signoff-c3 |
+| hold at FF (8 ps uncertainty), func / shift | slack at least 0 | +6.4 ps / +4.4 ps | +3.7 ps / +3.7 ps | signoff-11; signoff-c3 |
+| rx_clk, hclk and scan_clk (120 ps uncertainty), setup and hold | slack at least 0 | met (48 of 48) | met (48 of 48) | signoff-11; signoff-c3 |
+| port budgets: lanes 1,630 ps, ODU 420 ps, pass-through 520 ps, AHB 1,800 ps | as written | all constrained and met (sdc 32 of 32, constrained 19 of 19) | the same | signoff-11; signoff-c3 |
+| core_clk insertion, skew (SS; FF) | at most 320 ps, 50 ps | 276.4, 26.7 ps; 181.4, 21.2 ps | 270.7, 29.2 ps; 184.7, 32.7 ps | checks; checks-c |
+| worst rx_clk insertion, skew (SS; FF) | at most 350 ps, 80 ps | 194.7, 14.4 ps; 127.8, 21.7 ps | 197.6, 33.4 ps; 126.7, 38.8 ps | checks; checks-c |
+| port registers from the mean core_clk arrival (SS; FF) | at most 47 ps | 4.1 ps; 3.3 ps | 1.8 ps; 3.0 ps | checks; checks-c |
+| Gray pointer bit path (SS; FF) | under 700 ps | 233.1 ps (lane 2); 109.7 ps | 222.3 ps (lane 2); 102.2 ps | checks; checks-c |
+| Gray pointer arrival spread (SS; FF) | at most 100 ps | 67.3 ps; 31.2 ps | 77.0 ps; 32.0 ps | checks; checks-c |
+| hold cells | at most 3,600 | 2,399 | 2,590 | checks; checks-c |
+| lane pins to first ODU bits, zero build-out | at most 56 core cycles | 46.18 | 46.18 | signoff-11; signoff-c3 (bench) |
+| delay monitor against the bench's dwell | within 1 core cycle | 0.484 | 0.484 | signoff-11; signoff-c3 (bench) |
+| ODU output fill, eight full-rate lanes | 475 to 483 per mille | 479 | 479 | signoff-11; signoff-c3 (bench) |
+| workload power | at most 29.4 mW (goal) | 29.05 mW | 29.01 mW | signoff-11; signoff-c3 |
+| static IR drop, VDD / VSS | at most 1.5% (goal; the specification's limit is 3%) | 0.95% / 0.98% | 0.88% / 0.83% | signoff-11; signoff-c3 |
+| SLVT share of cells | at most 25% | 2.38% | 2.42% | checks; checks-c |
+| DRC, kit deck | no class beyond a stock block's | 0 judged markers; 138 of 325 windows judged in 3 draws | 0 judged markers; 121 of 276 windows judged in 3 draws | signoff-11 and draws-34; signoff-c3 and draws-34 |
+| LVS | clean | pass | pass | signoff-11; signoff-c3 |
+| cells | planned 50,000, corrected to about 66,000 | 51,836 synthesized, 59,825 placed and routed | 51,836 synthesized, 60,243 (utilization 65.1%) | signoff-11; signoff-c3 |
+| spare cells | about 1% | 702 in 78 groups | 702 in 78 groups | rel21-2; relc11-2 |
 | scan | 32 chains of one domain, none over about 700 | 32, longest 469, shift passes | 32, longest 469, shift passes | checks; checks-c |
 | four-state reset check | no control output unknown | pass | pass | checks; checks-c |
 | pins and rail ends | pins as 2.0's edges and order, on whole tracks; every rail end's stack within 2.7 um | abstract identical to 2.0's | abstract identical to C1.0's | `make check-placed`, `make check-placed-c`; the views' comparison in the integration notes |
-| coverage, mutants | every line and branch or a reason; at least 85% (all), 70% (control) | 100% of lines and branches; 93.3% and 95% | the same | signoff-10; signoff-c2 |
-| timing models against the block | within 3 ps | 1.4 ps at SS, 0.9 ps at FF | 1.8 ps at SS, 1.0 ps at FF | views' check on each layout |
+| coverage, mutants | every line and branch or a reason; at least 85% (all), 70% (control) | 100% of lines and branches; 93.3% and 95% | the same | signoff-11; signoff-c3 |
+| timing models against the block | within 3 ps | 1.6 ps at SS, 1.0 ps at FF | 1.5 ps at SS, 0.9 ps at FF | views' check on each layout |
 | elastic buffer order, fill and Gray steps | proved | k-induction at depths 6 and 12, 17 fault tasks fail | (same RTL) | `make formal` |
-| rebuilt byte for byte | the digests in `flow/products/` | finish and placed digests match | finish and placed digests match | rbm-4 (clean clone of 130c792) |
+| rebuilt byte for byte | the digests in `flow/products/` | finish and placed digests match | finish and placed digests match | rbm-5 (clean clone of 58c063a) |
 
-The layouts were built by make in one checkout of 938b0e1 and their SHA-256
+The layouts were built by make in one checkout of 7b0181c and their SHA-256
 digests written into `flow/products/PRODUCT.digests` (the GDS hashed with
 its dates zeroed); `make signoff` and `make signoff-c` check them before
 sign-off, and CI checks the placed ones on every landing.
 
 | layout | finish DEF | GDS | netlist |
 |---|---|---|---|
-| rel21-1 (2.1) | `5a60bf14b6bb4340...` | `b906875ff956d9b2...` | `55cd61d98dc613f8...` |
-| relc11-1 (C1.1) | `76bdbdfb468956f8...` | `b0bf81634ef2a069...` | `9f9bcd7d0dea2612...` |
+| rel21-2 (2.1) | `c52149b909f1a038...` | `a6295d89b7ce1751...` | `e034a35d46efee69...` |
+| relc11-2 (C1.1) | `d2076328b98daebc...` | `ff996b9c449df0dc...` | `b47d7139299b2be6...` |
 
 ## Building and testing
 
@@ -136,28 +135,21 @@ with NumPy as installed on the machine, with the ASAP7 kit under
 
 ## Closed and open
 
-Closed for both products: every own check, the views' check, `make
-check-cases`, `make formal` and the rebuild of each layout to its digests.
-C1.1 passes every sign-off check (SIGNOFF PASS in signoff-c2, 28 passed,
-and under the release bars in release-c2, 29 passed),
-and 2.1 every one but the power goal (signoff-10, 27 passed). The three faults mended in
-2.1 and C1.1 each have a testbench run that fails on the RTL before the
-mend (the record is `runs/2026-12-23-release-2-1.rst`).
+Closed for both products: every sign-off check (SIGNOFF PASS in signoff-11
+and signoff-c3, 28 passed each, and under the release bars in
+release-5 and release-c3), every own check, the views' check, `make check-cases`, `make
+formal` and the rebuild of each layout to its digests. The three faults
+mended in 2.1 and C1.1 each have a testbench run that fails on the RTL
+before the mend (`runs/2026-12-23-release-2-1.rst`). 2.1's first layout
+missed the power goal (29.53 mW), and the clock-tree change of 7b0181c that
+mends it is recorded in `runs/2026-12-23-clock-tree-power.rst`.
 
 Open for release 2.1:
 
-- Workload power is 29.53 mW in signoff-10 against the project's goal of
-  29.4 mW (2.0: 29.20 mW), so signoff-10 ended SIGNOFF FAIL on that goal
-  alone and 2.1 is not signed off. The clock tree built for 2.1's netlist
-  draws 0.25 mW more than 2.0's, most of it in the intermediate buffers
-  under the four south taps. No change with a cause behind it has been
-  tried; the row is in `signoff/pending`.
-- DRC windows: 160 of the 325 windows of rel21-1 were never run through
-  the deck in four draws (the default draw of signoff-10 and seeds 1 to 3,
-  draws-30). The fifteen draws of 2.0's layout do not count for the new
-  layout; `make drc-draw SEED=N` adds more.
-- Static drop on VDD is 1.28% (2.0: 0.81%), inside the 1.5% goal; where
-  it rose was not examined.
+- DRC windows: 187 of the 325 windows of rel21-2 were never run through
+  the deck in three draws (the default draw of signoff-11 and seeds 4 and
+  5, draws-34). The draws of earlier layouts do not count; `make drc-draw
+  SEED=N` adds more.
 - Three mutants survive (12, 27, 113). The testbench lets a payload word
   go one cycle early behind a word that arbitration held back, gives value
   3 on radio 1 a short stretch of traffic, allows loss of signal and of
@@ -168,27 +160,30 @@ Open for release 2.1:
   Reasons in [doc/releases.rst](doc/releases.rst) and the record.
 - The layout's own extraction reads hold from the input ports in shift 3
   to 9 ps better than sign-off does, so the ECO stage times those paths
-  10 ps early; hold at FF is +7.1 ps in shift. No flat top-level timing has
+  10 ps early. Hold at FF is +4.4 ps in shift. No flat top-level timing has
   been run, where a block's hold has read a few ps worse than alone.
+- The lane and hclk trees, and the gates under each tap, keep the tree
+  builder's own balancing, with some buffers that drive one buffer or one
+  gate (listed in the record). No free bank was tried there.
 - The kit has no layout for `fakeram_256x64`: the GDS holds it empty, and
   its timing, power and drop are estimates from its typical view.
 - The abstract leaves M8 open between the block's M8 straps and M9 beside
   the supply pins; the level above keeps its signals off them over the
   block.
-- No run under the release bars (`--release`) was made for 2.1, which
-  cannot pass them while its power goal is open.
 
 Open for derivative C1.1:
 
-- DRC windows: 129 of the 276 windows of relc11-1 were never run through
-  the deck in four draws (signoff-c2 and seeds 1 to 3, draws-30).
-- Hold at FF is +3.5 ps in both modes, the Gray spread at SS 89.9 ps on
-  lane 2 against the 100 ps limit, and C has 3,016 hold cells against
-  2.1's 2,392.
+- C1.1's layout is relc11-2. It replaces relc11-1 (938b0e1), which had
+  first been signed off as C1.1 (signoff-c2, release-c2), so a top that took
+  relc11-1's views must re-time with relc11-2's.
+- DRC windows: 155 of the 276 windows of relc11-2 were never run through
+  the deck in three draws (signoff-c3 and seeds 4 and 5, draws-34).
+- Hold at FF is +3.7 ps in both modes, and the Gray spread at SS 77.0 ps on
+  lane 2 against the 100 ps limit.
 - Both products' views name the macro `hilo_fhm`; a chip that holds both
   keeps them apart by folder. No flat top-level timing has been run.
-- What is open for 2.1 in the testbench, the mutants, the SRAM view and
-  the abstract holds for C too.
+- What is open for 2.1 in the testbench, the mutants, the clock trees, the
+  SRAM view and the abstract holds for C too.
 
 ## Releases
 
@@ -199,10 +194,11 @@ Open for derivative C1.1:
 | 1.2 | 07b4f7b (tag `v1.2`) | a827959 (eco1 on the layout of a397a73) | signoff-6, signoff-7, release-3 | `runs/2026-12-21-release-1-2.rst` |
 | 2.0 | 2633cf6 (tag `v2.0`) | b5931e3 | signoff-8, release-4 | `runs/2026-12-21-release-2-0.rst` |
 | C1.0 (derivative C) | c0e8e76 (tag `c1.0`) | 314332c, with 2.0 rebuilt there to its digests | signoff-c1, release-c1; 2.0: signoff-9 | `runs/2026-12-22-release-c1-0.rst` |
-| 2.1 and C1.1 | this main line (documents and records after 938b0e1) | 938b0e1 | signoff-10 (2.1, power goal open); signoff-c2 and release-c2 (C1.1) | `runs/2026-12-23-release-2-1.rst` |
+| 2.1 and C1.1 | this main line (documents and records after 7b0181c) | 7b0181c | signoff-11, release-5 (2.1); signoff-c3, release-c3 (C1.1) | `runs/2026-12-23-release-2-1.rst`, `runs/2026-12-23-clock-tree-power.rst` |
 
-2.1 and C1.1 are new layouts from all layers; no metal-only change was
-made to 2.0 or C1.0, so no ECO script or patch of theirs is kept.
+2.1 and C1.1 are new layouts from all layers. No metal-only change or ECO
+was made to 2.0, C1.0 or 2.1's first layout rel21-1, so no ECO script or
+patch is kept.
 A tag does not travel with the landed branch, so the table names each
 release's commit. Both products build from the main line (`make signoff`,
 `make signoff-c`); how each release was built, and how the older ones build
