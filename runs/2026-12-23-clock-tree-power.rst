@@ -264,10 +264,22 @@ judged every window clean: 0 judged markers, 89,365 and 92,956 markers of
 stock-block rules on 2.1 and 77,062 and 80,781 on C1.1. Each draw's export
 carried the release digests, and each was added to ``runs/drc_draws.tsv``.
 Their logs and folders were lost with that machine, so their run times are
-not on record; the table's rows are their record. With the default draws,
-``make drc-map`` gives 138 of 325 windows judged on rel21-2 and 121 of 276
-on relc11-2; 187 and 155 were never run through the deck. The rows of
-earlier layouts are left out of these maps.
+not on record; the table's rows are their record.
+
+Seeds 6 to 8 on each layout ran in rbm-5's clone on the successor machine
+(draws-35), each ``make drc-draw`` checking that clone's layout against the
+release digests first, with the table of draws copied in beside it and its
+new rows copied back. All six judged every window clean: 0 judged markers,
+86,538 to 89,384 stock-block markers on 2.1 and 72,963 to 76,249 on C1.1,
+21 to 30 minutes of drc each with four to six draws side by side at two
+workers. Of the first six started together, four stopped at once with
+``make`` errors on the synthesis and floorplan stamps: draws started at the
+same moment in one checkout race on a stamp's temporary file. They counted
+nothing and were started again 40 s apart.
+
+With the default draws, ``make drc-map`` gives 198 of 325 windows judged on
+rel21-2 and 170 of 276 on relc11-2; 127 and 106 were never run through the
+deck. The rows of earlier layouts are left out of these maps.
 
 Not run or still open
 ---------------------
@@ -275,8 +287,12 @@ Not run or still open
 - relc11-1 had been signed off as C1.1 (signoff-c2, release-c2). Its
   layout is replaced by relc11-2, and a top that took relc11-1's views
   must re-time with relc11-2's.
-- DRC windows: 187 of rel21-2's 325 windows and 155 of relc11-2's 276
+- DRC windows: 127 of rel21-2's 325 windows and 106 of relc11-2's 276
   were never judged (see DRC draws above).
+- Two ``make`` runs started in the same second in one checkout can race
+  on a content stamp's temporary file (each stamp has one temporary name,
+  ``STAMP.new``) and stop. The Makefile was not changed in this revision;
+  draws in one checkout are started some seconds apart.
 - The lane and hclk trees keep the builder's balancing of gates against
   free registers (13 buffers that drive one buffer and 19 leaves that
   drive one gate on 2.1's, 7 and 33 on C's). Free banks there would add a

@@ -730,3 +730,13 @@ without the SRAMs (5,617.9 um2 for the eight).
      - n/a
      - 59,825; 60,243
      - 9,739; 9,769
+   * - draws-35
+     - 2026-12-23-clock-tree-power
+     - DRC seed draws 6 to 8 on rel21-2 and on relc11-2 in rbm-5's clone, each checked against the release digests first
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in every draw; 198 of 325 windows judged on 2.1 (6 draws), 127 never; 170 of 276 on C1.1 (6 draws), 106 never
+     - n/a
+     - n/a

@@ -55,7 +55,7 @@ OCV. The DRC row counts the draws of `runs/drc_draws.tsv` on these layouts.
 | workload power | at most 29.4 mW (goal) | 29.05 mW | 29.01 mW | signoff-11; signoff-c3 |
 | static IR drop, VDD / VSS | at most 1.5% (goal; the specification's limit is 3%) | 0.95% / 0.98% | 0.88% / 0.83% | signoff-11; signoff-c3 |
 | SLVT share of cells | at most 25% | 2.38% | 2.42% | checks; checks-c |
-| DRC, kit deck | no class beyond a stock block's | 0 judged markers; 138 of 325 windows judged in 3 draws | 0 judged markers; 121 of 276 windows judged in 3 draws | signoff-11 and draws-34; signoff-c3 and draws-34 |
+| DRC, kit deck | no class beyond a stock block's | 0 judged markers; 198 of 325 windows judged in 6 draws | 0 judged markers; 170 of 276 windows judged in 6 draws | signoff-11, draws-34 and draws-35; signoff-c3, draws-34 and draws-35 |
 | LVS | clean | pass | pass | signoff-11; signoff-c3 |
 | cells | planned 50,000, corrected to about 66,000 | 51,836 synthesized, 59,825 placed and routed | 51,836 synthesized, 60,243 (utilization 65.1%) | signoff-11; signoff-c3 |
 | spare cells | about 1% | 702 in 78 groups | 702 in 78 groups | rel21-2; relc11-2 |
@@ -146,9 +146,9 @@ mends it is recorded in `runs/2026-12-23-clock-tree-power.rst`.
 
 Open for release 2.1:
 
-- DRC windows: 187 of the 325 windows of rel21-2 were never run through
-  the deck in three draws (the default draw of signoff-11 and seeds 4 and
-  5, draws-34). The draws of earlier layouts do not count; `make drc-draw
+- DRC windows: 127 of the 325 windows of rel21-2 were never run through
+  the deck in six draws (the default draw of signoff-11 and seeds 4 to 8,
+  draws-34 and draws-35). The draws of earlier layouts do not count; `make drc-draw
   SEED=N` adds more.
 - Three mutants survive (12, 27, 113). The testbench lets a payload word
   go one cycle early behind a word that arbitration held back, gives value
@@ -176,8 +176,9 @@ Open for derivative C1.1:
 - C1.1's layout is relc11-2. It replaces relc11-1 (938b0e1), which had
   first been signed off as C1.1 (signoff-c2, release-c2), so a top that took
   relc11-1's views must re-time with relc11-2's.
-- DRC windows: 155 of the 276 windows of relc11-2 were never run through
-  the deck in three draws (signoff-c3 and seeds 4 and 5, draws-34).
+- DRC windows: 106 of the 276 windows of relc11-2 were never run through
+  the deck in six draws (signoff-c3 and seeds 4 to 8, draws-34 and
+  draws-35).
 - Hold at FF is +3.7 ps in both modes, and the Gray spread at SS 77.0 ps on
   lane 2 against the 100 ps limit.
 - Both products' views name the macro `hilo_fhm`; a chip that holds both
