@@ -78,16 +78,11 @@ those paths 3 to 9 ps worse than the layout's own extraction. The outlines,
 pins and abstracts are those of 2.0 and C1.0. The record is
 ``runs/2026-12-23-release-2-1.rst``.
 
-The first layouts of the mended RTL, from 938b0e1 (rel21-1 and relc11-1),
-left 2.1 at 29.53 mW against the project's power goal of 29.4 mW
-(signoff-10). The tree builder had balanced each tap's free registers
-against its gated banks cluster by cluster, in strings of buffers that each
-drove one buffer. From 7b0181c each tap with gates drives its free
-registers through a free bank of their own (specification, section Clock
-trees), and both products were laid out again from that commit as rel21-2
-and relc11-2. relc11-1, first signed off as C1.1 (signoff-c2, release-c2),
-is replaced by relc11-2. The record is
-``runs/2026-12-23-clock-tree-power.rst``.
+Both layouts, rel21-2 and relc11-2, come from commit 7b0181c, in which
+each core_clk tap with gates drives its free registers through a free bank
+of their own (specification, section Clock trees). relc11-2 replaces
+relc11-1 (938b0e1), on which C1.1 was first signed off (signoff-c2,
+release-c2). The record is ``runs/2026-12-23-clock-tree-power.rst``.
 
 .. list-table:: Main figures against the previous releases
    :header-rows: 1
@@ -148,12 +143,8 @@ is replaced by relc11-2. The record is
      - 1.7 / 0.9 ps
      - 1.5 / 0.9 ps
 
-2.1 draws 0.15 mW less than 2.0 and 0.48 mW less than its first layout.
-By kind of cell against rel21-1 (signoff-10), the builder's intermediate
-buffers draw 0.80 mW less and its root buffers 0.21 mW less, while the
-leaves draw 0.31 mW more, the eight free-bank buffers 0.24 mW and the taps,
-which now drive their trees, 0.08 mW more. The table is in
-``runs/2026-12-23-clock-tree-power.rst``.
+2.1 draws 0.15 mW less than 2.0 on the same workload. Its power by kind
+of cell is in ``runs/2026-12-23-clock-tree-power.rst``.
 
 Products
 ========
@@ -676,8 +667,8 @@ by kind of cell are in the causes record and in
 29.4 mW): 0.16 mW less in clock buffers and 0.12 mW less in logic than 2.0,
 with the table by kind of cell and by unit in
 ``runs/2026-12-22-release-c1-0.rst``. Release 2.1 draws 29.05 mW (signoff-11) and C1.1 29.01 mW
-(signoff-c3), with their table by kind of cell against the first layouts of
-2.1 and C1.1 in ``runs/2026-12-23-clock-tree-power.rst``.
+(signoff-c3), with their table by kind of cell in
+``runs/2026-12-23-clock-tree-power.rst``.
 
 Releases
 ========

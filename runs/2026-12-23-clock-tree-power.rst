@@ -255,6 +255,26 @@ digest equals ``flow/products/``::
 The sign-off runs, views and power tables above were not made again on
 this machine; the layouts they judged are the ones rbm-5 rebuilt.
 
+CI
+--
+
+On the machine of the layouts, ci-34 had run ``.ci/run`` on a clean clone
+of 58c063a with an empty HOME and passed in 612 s; its log was lost with
+that machine. On its successor, ci-35 ran ``.ci/run`` on a clean clone of 16318e4 under ``env -i`` with
+only PATH and an empty HOME, alone on the successor machine: it passed in
+1,006 s. Both placements matched their recorded placed digests, both
+damaged digest copies failed through make as they must, both DRC maps were
+rebuilt from the table with the three bad draws left out, and equivalence,
+the early checks and the rules check passed for each product; the longest
+step was lock, sources, bench, mutants and coverage of ``hilo_fhm``
+(1,006 s at six workers)::
+
+    ci: place_2_0 passed (75 s)
+    ci: early_2_0 passed (509 s)
+    ci: early_c passed (509 s)
+    ci: sources passed (1006 s)
+    ci: passed in 1006 s
+
 DRC draws
 ---------
 

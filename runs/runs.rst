@@ -740,3 +740,13 @@ without the SRAMs (5,617.9 um2 for the eight).
      - 0 judged markers in every draw; 198 of 325 windows judged on 2.1 (6 draws), 127 never; 170 of 276 on C1.1 (6 draws), 106 never
      - n/a
      - n/a
+   * - ci-35
+     - 2026-12-23-clock-tree-power
+     - CI (``.ci/run``) on a clean clone of 16318e4 with an empty HOME under ``env -i``, passed in 1,006 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

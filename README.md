@@ -92,8 +92,8 @@ rebuilds both DRC window maps from the table of draws and sees draws that
 did not end left out, and runs for each product the equivalence check of
 its placed netlist against the RTL, the sign-off command's early checks on
 its placed design, and the floorplan and scan rules check with its own
-thresholds. `make signoff-ci` runs the same. On a clean clone of 130c792 with
-an empty HOME it passed in 11 minutes (ci-30).
+thresholds. `make signoff-ci` runs the same. On a clean clone of 16318e4 with
+an empty HOME and a bare environment it passed in 17 minutes (ci-35).
 
 | target (2.1; add `-c` for C1.1) | what it does |
 |---|---|
@@ -140,9 +140,9 @@ and signoff-c3, 28 passed each, and under the release bars in
 release-5 and release-c3), every own check, the views' check, `make check-cases`, `make
 formal` and the rebuild of each layout to its digests. The three faults
 mended in 2.1 and C1.1 each have a testbench run that fails on the RTL
-before the mend (`runs/2026-12-23-release-2-1.rst`). 2.1's first layout
-missed the power goal (29.53 mW), and the clock-tree change of 7b0181c that
-mends it is recorded in `runs/2026-12-23-clock-tree-power.rst`.
+before the mend (`runs/2026-12-23-release-2-1.rst`). The clock trees'
+free banks of 7b0181c and their runs are recorded in
+`runs/2026-12-23-clock-tree-power.rst`.
 
 Open for release 2.1:
 
